@@ -1,0 +1,420 @@
+Sprat-DDE specification
+=======================
+
+Sprat-DDE is a semi-coherent dedispersion engine for the FRB search
+processor. It takes corner-turned coarse-channel voltages, removes the
+dispersion inside each coarse channel by a chirp multiply in the frequency
+domain for four coherent DM blocks, splits each coarse channel into eight fine
+channels, detects power and dedisperses incoherently across a sub-band of 64
+fine channels with a tree sum. The engine is built in ASAP7 at a 1.0 GHz core
+clock as one top level (``sprat_dde``) with four copies of one hardened
+partition (``dde_partition``, instances ``u_partition_0`` to
+``u_partition_3``).
+
+Ports, registers and the order of requests that can meet are given in the
+Sprat-DDE interface document. This document gives the function, the numbers
+behind it and the physical plan.
+
+Data flow
+---------
+
+Time is cut into frames. In one frame each partition takes one 512-point
+overlap-save block of one coarse channel through the forward transform and
+through four DM blocks. The four partitions run in lock step, so a sub-band
+block of eight coarse channels takes two frames: partition ``p`` serves coarse
+channel ``p`` in the even frame and ``p + 4`` in the odd frame.
+
+Each segment on the sample input is one whole overlap-save block of 512
+samples of one coarse channel, whose first 128 samples repeat the end of that
+channel's previous block. The engine therefore reads 2,048 samples of a
+channel per sub-band block from the port and advances 384 per channel.
+
+Partition units:
+
+- Overlap buffer. Writes the next block into the overlap RAM while the
+  current one is processed, and copies it into the transform banks in the
+  load pass at the start of the next frame.
+- Butterfly engine. One radix-2 decimation-in-frequency butterfly and one
+  complex multiplier per cycle, shared by the 512-point forward transform, the
+  chirp multiply and eight 64-point inverse transforms. The twiddles come
+  from one table in logic.
+- Detector. Squares and sums I and Q of the last inverse pass, keeps fine
+  samples 8 to 55 of each 64, scales the power to 8 bits and sends two powers
+  per cycle to the top.
+- Sequencer. Runs the passes, the bank ping-pong, the chirp bank in use and
+  the hand-shakes with the top.
+
+Top units:
+
+- Input distributor. Checks the segment order and writes each segment into
+  the overlap RAM of the partition that serves its coarse channel.
+- Chirp generator. Regenerates each chirp from the DM block's dispersion
+  constant and the channel's frequency coefficients, one coefficient per
+  cycle, broadcast to the partitions with one valid per partition.
+- Collector. Builds whole 256-bit words from the partitions' powers and
+  writes them to the collect RAM of the DM block.
+- Tree sum. Six passes over the 64 fine channels of a sub-band give 64 trial
+  DMs with delays of 0 to 63 fine samples across the sub-band, on top of a
+  whole-sample offset for each coarse channel.
+- Output stage. Streams the 16-bit sums to candidate search.
+- Register port and register file. A four-phase request and acknowledge
+  port on ``reg_clk``; the registers live in the ``clk`` domain.
+- Frame control. Starts each frame in all partitions.
+
+Number formats
+--------------
+
+A complex sample is 32 bits, with I (real) in bits 15:0 and Q (imaginary) in
+bits 31:16, each a two's complement integer. A 64-bit memory word holds two
+samples, element 0 in bits 31:0 and element 1 in bits 63:32.
+
+``rnd(x, s)`` below is ``floor((x + 2^(s-1)) / 2^s)``, an arithmetic shift
+right by ``s`` with rounding half up, and ``sat16(x)`` limits ``x`` to the
+range -32,768 to 32,767.
+
+Sample input
+~~~~~~~~~~~~
+
+Beat ``w`` (0 to 255) of a segment carries samples ``2w`` (bits 31:0) and
+``2w + 1`` (bits 63:32). The overlap RAM word ``w`` holds beat ``w``
+unchanged.
+
+Transform banks
+~~~~~~~~~~~~~~~
+
+The butterfly engine works in place on 512 samples held in two of its four
+256x32 banks. The four banks form two pairs (banks 0 and 1, banks 2 and 3);
+each pass reads one pair and writes the other. Sample ``i`` (0 to 511) lies
+in bank ``parity(i)`` of the pair (the XOR of all nine bits of ``i``) at
+address ``i[8:1]``. Both operands of every butterfly (``i`` and ``i + h``,
+with ``h`` a power of two) differ in one bit, so they lie in different banks
+of the pair.
+
+Butterfly
+~~~~~~~~~
+
+Every pass uses one butterfly on operands ``a`` and ``b`` with twiddle ``W``:
+
+- ``s = a + b`` and ``d = a - b`` (17 bits a component);
+- ``y0 = rnd(s, 1)`` for each component (this cannot overflow);
+- ``p = d * W`` as a complex product of integers, real part
+  ``dr*Wr - di*Wi`` and imaginary part ``dr*Wi + di*Wr``;
+- ``y1 = sat16(rnd(p, 16))`` for each component.
+
+Each pass therefore scales by one half. ``y0`` is written at position ``i``
+and ``y1`` at ``i + h``.
+
+Twiddle table
+~~~~~~~~~~~~~
+
+The table has 256 entries, ``T[k] = exp(-2*pi*i*k/512)`` in Q15::
+
+    Tr[k] = min(32767, round_half_away(32768 * cos(2*pi*k/512)))
+    Ti[k] = -min(32767, round_half_away(32768 * sin(2*pi*k/512)))
+
+with ``round_half_away`` rounding to the nearest integer and ties away from
+zero. The forward transform uses ``W = T[k]``, the inverse transforms use the
+conjugate ``W = conj(T[k])``.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+The load pass copies the overlap RAM into bank pair 0 (sample ``i`` of the
+block at position ``i``). The forward transform is nine passes of 256
+butterflies, with spans ``h`` = 256, 128, ... 1 (pass ``f`` = 0 to 8 has
+``h = 256 >> f``). A butterfly of span ``h`` pairs ``i`` and ``i + h`` where
+bit ``log2(h)`` of ``i`` is 0, and uses ``k = (i mod h) * (256 / h)``. Passes
+alternate between the bank pairs, and the ninth pass (span 1) writes the
+spectrum RAM instead: word ``i >> 1`` gets ``y0`` as element 0 and ``y1`` as
+element 1.
+
+After the transform, position ``i`` of the spectrum holds frequency bin
+``bitrev9(i)``, and the bin values are ``X[f] = FFT(x)[f] / 512`` apart from
+rounding. Bin ``f`` (0 to 511) stands for the frequency offset ``f`` for
+``f`` below 256 and ``f - 512`` otherwise, in units of the bin spacing.
+
+Chirp multiply
+~~~~~~~~~~~~~~
+
+The chirp pass of DM block ``k`` makes 512 products, one per cycle, with the
+butterfly's multiplier (``a = X``, ``b = 0``, ``W = H``, result ``y1``, so
+the product is ``sat16(rnd(X * H, 16))``). Product ``j`` (0 to 511) uses bin
+``f = (256 + j) mod 512``: it reads spectrum position ``bitrev9(f)`` and
+chirp coefficient ``f`` from chirp RAM ``k`` (word ``f >> 1``, element
+``f & 1``), and is written at position ``j`` of the bank pair. Position
+``64g + m`` then holds bin ``m`` (0 to 63) of fine channel ``g`` (0 to 7),
+and fine channel 0 is the lowest frequency of the coarse channel.
+
+Inverse transforms
+~~~~~~~~~~~~~~~~~~
+
+The eight 64-point inverse transforms run together as six passes of 256
+butterflies, spans ``h`` = 32, 16, ... 1, inside each group of 64 positions,
+with ``W = conj(T[(l mod h) * (256 / h)])`` for local index ``l`` (0 to 63).
+After the sixth pass local position ``l`` holds fine sample
+``n = bitrev6(l)``. The sixth pass is not written back: its two outputs of
+each butterfly, fine samples ``n`` and ``n + 32`` with ``n`` = 0 to 31, go
+to the detector.
+
+Detector
+~~~~~~~~
+
+``P = I*I + Q*Q`` (31 bits, unsigned) and the 8-bit power is
+``min(255, P >> DET_SHIFT)``, with ``DET_SHIFT`` from the register file.
+Fine samples 8 to 55 of each fine channel are kept (kept index ``j = n - 8``)
+and the rest are dropped. The chirp of a DM block at the channel's centre
+frequency advances one half of the band and delays the other by up to 64
+coarse samples, so the circular transform corrupts 64 coarse samples (8 fine
+samples) at each end of the block, and both ends are dropped. Consecutive
+blocks still join: block ``b`` covers coarse samples ``384b`` to
+``384b + 511`` and keeps ``384b + 64`` to ``384b + 447``.
+
+Chirp generation
+~~~~~~~~~~~~~~~~
+
+The chirp of DM block ``k`` for coarse channel ``c`` is built from the
+block's dispersion constant ``D`` (32 bits, unsigned) and the channel's
+coefficients ``C2`` and ``C3`` (32 bits, signed)::
+
+    A2 = floor(D * C2 / 2^32)            (signed, 32 bits)
+    A3 = floor(D * C3 / 2^32)
+    phi(f) = (A2 * v^2 + A3 * v^3) mod 2^32      v = f for f < 256, f - 512 otherwise
+    p = ((phi(f) + 2^21) >> 22) mod 1024         (phase in 1/1024 turn)
+
+The coefficient ``H[f]`` is ``(cos, sin)`` of ``2*pi*p/1024``, taken from a
+quarter-wave table ``S[x] = round_half_away(32767 * sin(2*pi*x/1024))`` for
+``x`` = 0 to 256. With ``q = p[9:8]`` and ``x = p[7:0]``:
+
+======  ==============  ==============
+``q``   real            imaginary
+======  ==============  ==============
+0       ``S[256 - x]``  ``S[x]``
+1       ``-S[x]``       ``S[256 - x]``
+2       ``-S[256 - x]`` ``-S[x]``
+3       ``S[x]``        ``-S[256 - x]``
+======  ==============  ==============
+
+The generator sends each chirp in the order ``v`` = -256 to 255, so that
+``phi`` can be advanced by forward differences (``phi``, first, second and
+third differences, all modulo 2^32). The partition pairs each even index
+with the following odd one into one chirp RAM word.
+
+Tree sum
+~~~~~~~~
+
+Row ``r`` (0 to 63) of the sub-band is fine channel ``g`` of coarse channel
+``c`` with ``r = 8c + 7 - g``, so that the row number grows as the frequency
+falls and later rows see the pulse later. Coarse channel 0 is the highest
+frequency of the sub-band.
+
+Let ``x_r[s]`` be the kept power of row ``r`` with sample number ``s``
+counted from the last core reset: sub-band block ``B`` (the ``B``-th written
+since reset, from 1) holds ``s = 48(B - 1) + j``. A sample with ``s < 0`` was
+never written since reset and reads as zero. For block ``B`` with newest
+sample ``N = 48B - 1``, and the DM block's coarse offsets ``o[c]`` (0 to 17
+fine samples), the first pass reads::
+
+    X0[r][t] = x_r[N - 127 + o[c] + t]       t = 0 ... 110
+
+Pass ``p`` (1 to 6) joins groups of ``n/2`` rows into groups of ``n = 2^p``
+rows. Output row ``G*n + d`` (group ``G``, trial ``d`` from 0 to ``n - 1``)
+of pass ``p`` is::
+
+    e = d >> 1
+    Xp[G*n + d][t] = join(X(p-1)[G*n + e][t], X(p-1)[G*n + n/2 + e][t + d - e])
+
+for ``t`` from 0 to ``110 - (2^p - 1)``, so rows shorten from 111 samples to
+110, 108, 104, 96, 80 and 48. ``join`` is ``(a + b + 1) >> 1`` (8 bits) in
+passes 1 to 5 and ``(a + b) << 5`` (16 bits) in pass 6. Row ``d`` of pass 6 is
+trial DM ``d``, a delay of ``d`` fine samples across the sub-band on top of
+the coarse offsets, and the 16-bit sum approximates the plain sum of the 64
+powers.
+
+Output
+~~~~~~
+
+Each sub-band block gives four output blocks, DM block 0 to 3 in order. An
+output block is 768 beats: trial ``d`` = 0 to 63, and within it 12 beats of
+four sums, sum ``t = 4i + q`` in ``tdata[16q+15:16q]`` of beat ``i``.
+``tlast`` marks the last beat of each output block. ``tuser`` is 1 for every
+beat of an output block whose sums include zero samples that stand in for lost
+data (see Resets and Dropped segments).
+
+Dispersion constants and offsets
+--------------------------------
+
+The chirps and the coarse offsets of a sub-band block must come from one
+setting of the DM block. The register file keeps, for each DM block, a
+programmed set (dispersion constant and eight offsets). A write of the
+dispersion constant commits it together with the offsets last written. The
+chirp generator copies the programmed set of DM block ``k`` when it starts the
+refill of chirp bank ``k`` for coarse channels 0 to 3 (the refill that
+prepares an even frame) and keeps that copy for the refill of channels 4 to
+7. The copy travels with the sub-band block to the tree, which uses its
+offsets. The first sub-band block with a new setting is therefore the first
+whose even-frame refill of bank ``k`` starts after the write is acknowledged;
+in steady state that refill starts 3,182 cycles plus ``2,125k`` cycles into the
+odd frame before it.
+
+The coarse offsets let the tree's trials search the residual DM around the
+DM block. The chirp aligns the fine channels inside each coarse channel, but
+neighbouring coarse channels stay apart by the dispersion delay between their
+centres, and the straight slopes of the tree cannot remove that step. The
+offset of coarse channel ``c`` is that delay in whole fine samples, relative
+to channel 0. The collect ring holds 128 samples a row, of which the tree
+needs 111, so an offset can be at most 17 fine samples; the register file
+stores larger values as 17. This bounds the spread of the DM blocks that one
+sub-band can serve, and software must choose the sub-band width or the DM
+blocks so that the delay across the sub-band at a DM block is at most 17 fine
+samples (136 coarse samples).
+
+Frame schedule and budget
+-------------------------
+
+A frame is the sequence below; each pass waits until the last write of the
+one before it has landed, because the banks are single-port.
+
+======================================================  ========
+step                                                    cycles
+======================================================  ========
+load pass (one overlap word, two samples, per cycle)    256
+forward transform, 9 passes of 256 butterflies          2,304
+4 DM blocks: chirp pass of 512, 6 inverse passes of 256 8,192
+38 pass changes, each draining at most 11 cycles        418
+total, against 11,500                                   11,170
+======================================================  ========
+
+The pass latency (read address to write, SRAM read included) is at most 11
+cycles, and every cycle of it is paid 38 times. The 11,500-cycle frame is set
+by the throughput of 1,536 new samples per 11,500 cycles, so the pipeline
+cannot be lengthened to absorb it.
+
+The chirp passes start at cycles 2,670, 4,795, 6,920 and 9,045 of a frame with
+11-cycle drains. Chirp bank ``k`` of a partition is refilled only between the
+end of chirp pass ``k`` in one frame and the start of chirp pass ``k`` in the
+next, with one full flag a bank. A refill of one bank is 512 coefficients for
+each of the four partitions, 2,048 cycles, so the four refills run from cycle
+3,182 to about 11,605 and bank 3 is full 435 cycles into the next frame, long
+before it is read at 9,045. A frame start waits only for the held blocks and
+bank 0; chirp pass ``k`` waits for bank ``k``; no frame waits for a refill in
+steady state. After a reset the banks fill at cycles 2,048, 4,096, 6,144 and
+8,192, ahead of the first frame's chirp passes.
+
+The tree does 34,944 sums per DM block (rows of 110, 108, 104, 96, 80 and 48
+samples over 64 channels), 139,776 per sub-band block. The last pass is held
+to four sums per output beat (768 cycles per DM block). With ``TREE_LANES``
+adders working one sum per cycle that gives about 19,000 cycles a sub-band
+block at 8 lanes, 9,500 at 16 and 5,400 at 32, against two frames (22,340).
+
+Collect and release
+~~~~~~~~~~~~~~~~~~~
+
+Collect RAM ``k`` holds DM block ``k``: 64 rows of 128 samples at 8 bits,
+row ``r`` in words ``4r`` to ``4r + 3``, sample number ``s`` at ring position
+``s mod 128``, which is word ``4r + (s mod 128) / 32`` and byte
+``s mod 32`` of it. Each sub-band block adds 48 samples to every row. The RAMs
+have no write mask, so a word that a block fills only in part is read,
+merged and written whole.
+
+The tree releases collect RAM ``k`` once its first pass of the sub-band block
+has read it. Each partition holds the last inverse pass of DM block ``k``
+until the top has released collect RAM ``k``. When ``m_axis_tready`` is held
+low the tree stops, the collect RAMs are not released, the partitions wait
+and the stall reaches ``s_axis_tready``. No data is lost or overwritten.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===========================================================
+item           rule
+=============  ===========================================================
+``clk``        1.0 GHz in ``func``, 100 MHz in ``shift``
+``reg_clk``    100 MHz, asynchronous to ``clk``
+``rst_n``      core reset, active low, asynchronous at the pin
+``reg_rst_n``  register port reset, active low, asynchronous at the pin
+modes          ``func``; ``shift`` holds ``scan_en`` at 1
+=============  ===========================================================
+
+Every register has a synchronous reset. ``rst_n`` is synchronized to ``clk``
+by a two-flop synchronizer and reaches the partitions through a two-stage
+pipeline and their own input register. The ``reg_clk`` side is held in reset
+while ``rst_n`` or ``reg_rst_n`` is low, by a two-flop synchronizer of their
+AND on ``reg_clk``.
+
+Minimum reset lengths:
+
+- ``rst_n`` is held low for at least 50 ns. It must cover the ``reg_clk``
+  synchronizer (three ``reg_clk`` periods, 30 ns, for the reset to arrive at
+  any phase) and the core's synchronizer, the partition pipeline and one
+  cycle for the clock gates (eight ``clk`` cycles), with margin.
+- ``reg_rst_n`` is held low for at least 30 ns (three ``reg_clk`` periods).
+
+Effects:
+
+- ``rst_n`` resets everything. The register file returns to its reset values
+  (``RUN`` is 0), the collect history reads as zero, and partial work is
+  dropped. After reset the input distributor discards input up to and
+  including the first ``tlast`` and then waits for a segment of channel 0.
+  ``s_axis_tready`` stays low until every partition is out of reset.
+- ``reg_rst_n`` alone resets the ``reg_clk`` side of the register port only.
+  The core, its registers and the data path carry on. A transfer cut by it
+  takes effect entirely or not at all, and is not acknowledged.
+
+Scan uses muxed scan flops throughout except the reset synchronizers. Clock
+gates are the kit's ICG cell behind a wrapper, with the test enable on
+``scan_en``; the wrapper's enable is the functional enable ORed with the
+local reset, so a gated register always sees its synchronous reset. Chains
+hold at most 700 flops and one clock domain each.
+
+Dropped segments
+----------------
+
+Segments are taken in channel order 0 to 7. A segment whose ``tuser`` is not
+the expected channel, or whose ``tlast`` is not on beat 256, is an error: the
+error register counts it, the rest of the segment is discarded up to its
+``tlast``, and the input distributor completes the current sub-band block
+with zero samples for the bad segment and every channel after it through
+channel 7. It then waits for a segment of channel 0, which starts an even
+frame. Segments of other channels met while it waits are discarded and not
+counted. The sums of the filled sub-band block and of the next two (whose
+history reaches back into it) carry ``tuser`` = 1.
+
+The same marking follows a core reset: the first two sub-band blocks after it
+read history that was never written, as zero, and carry ``tuser`` = 1.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle of about 432 x 270 um. A horizontal spine runs
+west to east through its middle, with the partitions in the four corners.
+
+- The spine carries the data flow: register port, input distributor, chirp
+  generator and frame control in its west 150 um, collector, tree and output
+  east of them. The six 256x256 macros (33.25 x 84 um, all signal pins on one
+  84 um edge) take about 275 um of the spine as three facing pairs (MY and
+  R0) with channels of about 25 um between each pair, which hold the tree
+  datapath, the read registers and the hold buffers of the macro inputs.
+- Each partition is about 210 x 84 um at 52% utilization (standard cells and
+  macros over the core), with every pin on M5 along the edge facing the
+  spine. South partitions are placed R0 and north ones MX. The channels
+  between the west and east partitions are at most 12 um.
+- Inside a partition the ten macros line the outer edge, the ping-pong banks
+  nearest the butterfly engine and the chirp RAMs nearest the refill pins.
+- Partitions route M2 to M6, with power on M1, M2, M5 and M6. The top routes
+  M2 to M7 and keeps a third of the M7 tracks free over the whole die, as
+  evenly spaced routing blockages, for the chip's beam distribution. M8 and
+  M9 carry power.
+- Supply comes from a 50 um checkerboard of VDD and VSS bumps landing on M9,
+  each on a 16 um pad of M9 straps of its own net.
+
+Power
+-----
+
+The power virus is the testbench's workload run: full-scale random samples,
+every partition in transform passes with all banks accessed each cycle,
+chirps refilling and the tree running. Static IR drop must be at most 3% per
+rail at 1.25 times that power, so at the virus power it is 2.4%, shared
+between the levels: 0.9% inside a partition and 1.5% at the top. The SRAMs
+carry no power model, so they are counted at 0.8 mW per 256x32, 1.2 mW per
+256x64 and 4 mW per 256x256 at one access per cycle, and IR figures are
+estimates.

@@ -1,0 +1,24 @@
+// Two-flop synchronizer for one level signal.
+module dde_sync (
+  input  logic clk,
+  input  logic rst_n,     // synchronous, of the receiving domain
+  input  logic async_in,
+  output logic sync_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_stage  <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage  <= async_in;
+      second_stage <= first_stage;
+    end
+  end
+
+  assign sync_out = second_stage;
+
+endmodule
