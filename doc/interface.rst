@@ -61,25 +61,30 @@ Segments are expected in channel order 0 to 7, then 0 again.
 case                                         outcome
 ===========================================  ==================================================
 expected channel, ``tlast`` on beat 256      taken
-first beat's ``tuser`` not the expected      error; discarded up to and including its ``tlast``
-channel
-``tlast`` before beat 256                    error; the segment ends there
-beat 256 without ``tlast``                   error; discarded up to and including the next
-                                             ``tlast``
+first beat's ``tuser`` is 0, another         error; the block is closed and this segment is
+channel expected                             taken as channel 0 of the next block
+first beat's ``tuser`` is another wrong      error; discarded up to and including its
+channel                                      ``tlast``, then wait for channel 0
+``tlast`` before beat 256                    error; the segment ends there, then wait for
+                                             channel 0
+beat 256 without ``tlast``                   error; the next beat is the first beat of a new
+                                             segment, which must be channel 0
 ===========================================  ==================================================
 
 After an error the engine completes the current sub-band block with zero
-samples for the bad segment and all later channels through 7, then waits for a
-segment of channel 0. While it waits, segments of other channels are
-discarded and not counted. The filled sub-band block and the next two give
+samples for the bad segment and all later channels through 7. While it waits
+for channel 0, whole segments of other channels are discarded and counted in
+``DISCARDS``, not in ``ERROR``. The filled sub-band block and the next two give
 output blocks with ``m_axis_tuser`` = 1. Each error adds one to the error
 count and sets its flag in ``ERROR``.
 
-``s_axis_tready`` is 0 during a core reset and until every partition is out of
-reset. After a core reset the engine discards beats up to and including the
-first ``tlast`` (not counted as an error), then waits for channel 0. It can
-also be 0 between beats at any time, for example while a partition still holds
-its previous block or while the output is stalled.
+``s_axis_tready`` is 0 while the core is in reset and until every partition
+is out of reset. The reset reaches the port two to three cycles after
+``rst_n`` falls, and a beat moved in those cycles is lost. After a core reset
+the engine discards beats up to and including the first ``tlast`` (not
+counted), then waits for channel 0. ``s_axis_tready`` can also be 0 between
+beats at any time, for example while a partition still holds its previous
+block or while the output is stalled.
 
 Output
 ------
@@ -93,6 +98,11 @@ output block. ``m_axis_tuser`` is constant over an output block.
 
 ``m_axis_tready`` may be held low for any time. The engine then stops and
 keeps all data, and the stall reaches ``s_axis_tready``.
+
+A core reset cuts the output wherever it is: a beat that was offered is
+withdrawn and the cut block ends without ``tlast``. Candidate search must be
+reset with the engine, or must drop the beats after its last ``tlast`` when it
+sees the engine's reset.
 
 Register port
 -------------
@@ -108,7 +118,8 @@ The port is a four-phase level handshake on ``reg_clk``:
 
 ``reg_ack`` rises about six ``reg_clk`` cycles after ``reg_req``. It is never
 1 while the ``reg_clk`` side is in reset, which is held while ``rst_n`` or
-``reg_rst_n`` is low. A transfer cut by either reset is not acknowledged and
+``reg_rst_n`` is low and reaches ``reg_ack`` within three ``reg_clk`` cycles of
+the pin falling. A transfer cut by either reset is not acknowledged and
 takes effect entirely or not at all. After ``reg_rst_n`` alone the core keeps
 its registers. A request raised in the first ``reg_clk`` cycle after a reset
 ends is served normally.
@@ -121,27 +132,34 @@ address     name           access  reset     fields
 ==========  =============  ======  ========  ==================================================
 0x0000      ``ID``         RO      5D0E0100  identification
 0x0004      ``CONTROL``    RW      0         bit 0 ``RUN``
-0x0008      ``STATUS``     RO      0         bit 0 ``RUN``; bit 1 frames or tree busy; bit 2
-                                             input waiting for channel 0
+0x0008      ``STATUS``     RO      0         bit 0 ``RUN``; bit 1 a frame or a refill is
+                                             running; bit 2 input waiting for channel 0; bit
+                                             3 tree busy; bits 7:4 a ``DM_CONST`` write of
+                                             DM block 0 to 3 not yet copied
 0x000C      ``ERROR``      RO/W    0         15:0 error count (saturates at 65,535); bit 16
                                              wrong ``tuser``; bit 17 early ``tlast``; bit 18
                                              late ``tlast``; bit 19 static write ignored. Any
                                              write clears the register.
 0x0010      ``DET_SHIFT``  RW, S   0         4:0 detector shift
+0x0014      ``DISCARDS``   RO/W    0         15:0 whole segments discarded while waiting for
+                                             channel 0 (saturates at 65,535). Any write
+                                             clears it.
 0x0020+4c   ``CHAN_C2``    RW, S   0         31:0 quadratic coefficient of coarse channel ``c``
 0x0040+4c   ``CHAN_C3``    RW, S   0         31:0 cubic coefficient of coarse channel ``c``
 0x0060+4k   ``DM_CONST``   RW      0         31:0 dispersion constant of DM block ``k``; a
                                              write commits it with the staged offsets
 0x0080+8k   ``OFFSET_LO``  RW      0         staged offsets of DM block ``k``, channels 0 to
                                              3: channel ``c`` in bits ``5c + 4`` to ``5c``
-0x0084+8k   ``OFFSET_HI``  RW      0         the same for channels 4 to 7
+0x0084+8k   ``OFFSET_HI``  RW      0         staged offsets of channels 4 to 7: channel
+                                             ``c`` in bits ``5(c-4) + 4`` to ``5(c-4)``
 ==========  =============  ======  ========  ==================================================
 
 ``c`` is 0 to 7 and ``k`` 0 to 3. Other addresses read as 0 and ignore
 writes. Bits not listed read as 0.
 
-- ``S`` marks a static register. A write to it while ``RUN`` is 1 is
-  acknowledged, has no effect and sets ``ERROR`` bit 19.
+- ``S`` marks a static register. A write to it while ``RUN`` is 1, or while a
+  frame or a refill is still running (``STATUS`` bit 1), is acknowledged, has
+  no effect and sets ``ERROR`` bit 19.
 - An offset field written above 17 is stored as 17.
 - ``DM_CONST`` reads back the committed constant, ``OFFSET_LO`` and
   ``OFFSET_HI`` the staged offsets.
@@ -159,6 +177,7 @@ requests in one ``clk`` cycle                           outcome
 ``DM_CONST`` write and the chirp generator's copy of    the copy takes the old setting; the new one
 that DM block                                           counts from the next even-frame refill
 write to ``ERROR`` and a new error                      the register holds the new error alone (count 1)
+read of ``ERROR`` and a new error                       the read returns the value before the error
 new error with the count at 65,535                      count stays at 65,535, the flag is set
 static write while ``RUN`` is 1                         ignored, ``ERROR`` bit 19 set
 ``CONTROL`` write clearing ``RUN`` and a frame start    the frame starts and completes
@@ -223,9 +242,11 @@ Rules at the partition's edge:
   end of chirp pass ``k``. The top starts a refill of bank ``k`` only when
   ``chirp_full[k]`` is 0 and it has seen it rise since its last refill of that
   bank.
-- ``frame_``: the top pulses ``frame_start`` only when ``frame_held`` is 1
-  and ``frame_busy`` is 0. The partition then runs one frame and waits before
-  the last inverse pass of DM block ``k`` until ``frame_release[k]`` is 1.
+- ``frame_``: the top pulses ``frame_start`` only when ``frame_held`` is 1,
+  ``frame_busy`` is 0 and it has seen ``frame_busy`` rise since its last
+  pulse. The partition ignores ``frame_start`` while it is busy. It runs one
+  frame and waits before the last inverse pass of DM block ``k`` until
+  ``frame_release[k]`` is 1.
 - ``pwr_``: powers follow the detector's order, fine channel by fine channel,
   lane 0 with fine sample ``n`` and lane 1 with ``n + 32`` for ``n`` = 0 to 31.
   A lane is valid where its sample is kept.

@@ -26,8 +26,9 @@ channel ``p`` in the even frame and ``p + 4`` in the odd frame.
 
 Each segment on the sample input is one whole overlap-save block of 512
 samples of one coarse channel, whose first 128 samples repeat the end of that
-channel's previous block. The engine therefore reads 2,048 samples of a
-channel per sub-band block from the port and advances 384 per channel.
+channel's previous block. The engine therefore reads 512 samples of each
+channel per sub-band block (2,048 a frame) from the port and advances 384 a
+channel.
 
 Partition units:
 
@@ -252,9 +253,17 @@ refill of chirp bank ``k`` for coarse channels 0 to 3 (the refill that
 prepares an even frame) and keeps that copy for the refill of channels 4 to
 7. The copy travels with the sub-band block to the tree, which uses its
 offsets. The first sub-band block with a new setting is therefore the first
-whose even-frame refill of bank ``k`` starts after the write is acknowledged;
-in steady state that refill starts 3,182 cycles plus ``2,125k`` cycles into the
-odd frame before it.
+whose even-frame refill of bank ``k`` starts after the write has landed in the
+``clk`` domain, which is some 20 to 40 cycles before ``reg_ack`` rises; a
+refill that starts in that window may take either setting. In steady state
+that refill starts 3,182 cycles plus ``2,125k`` cycles into the odd frame
+before the block. ``STATUS`` shows a setting that is written but not yet
+copied.
+
+The tree of a sub-band block reads history from the two blocks before it, so
+the first two output blocks with a new setting apply its offsets to powers
+that were partly de-chirped with the old constant. Only the third output block
+after the change uses the new setting alone. These blocks are not marked.
 
 The coarse offsets let the tree's trials search the residual DM around the
 DM block. The chirp aligns the fine channels inside each coarse channel, but
@@ -303,8 +312,9 @@ steady state. After a reset the banks fill at cycles 2,048, 4,096, 6,144 and
 The tree does 34,944 sums per DM block (rows of 110, 108, 104, 96, 80 and 48
 samples over 64 channels), 139,776 per sub-band block. The last pass is held
 to four sums per output beat (768 cycles per DM block). With ``TREE_LANES``
-adders working one sum per cycle that gives about 19,000 cycles a sub-band
-block at 8 lanes, 9,500 at 16 and 5,400 at 32, against two frames (22,340).
+adders working one sum per cycle, passes 1 to 5 take 31,872 / ``TREE_LANES``
+cycles a DM block, which gives about 19,000 cycles a sub-band block at 8 lanes,
+11,000 at 16 and 7,100 at 32, against two frames (22,340).
 
 Collect and release
 ~~~~~~~~~~~~~~~~~~~
@@ -351,7 +361,9 @@ Minimum reset lengths:
 
 Effects:
 
-- ``rst_n`` resets everything. The register file returns to its reset values
+- ``rst_n`` resets everything. The logic sees the reset two to three cycles
+  after the pin falls (the synchronizer), and the ports may still move a beat
+  in those cycles; such beats are lost. The register file returns to its reset values
   (``RUN`` is 0), the collect history reads as zero, and partial work is
   dropped. After reset the input distributor discards input up to and
   including the first ``tlast`` and then waits for a segment of channel 0.
@@ -370,14 +382,25 @@ Dropped segments
 ----------------
 
 Segments are taken in channel order 0 to 7. A segment whose ``tuser`` is not
-the expected channel, or whose ``tlast`` is not on beat 256, is an error: the
-error register counts it, the rest of the segment is discarded up to its
-``tlast``, and the input distributor completes the current sub-band block
-with zero samples for the bad segment and every channel after it through
-channel 7. It then waits for a segment of channel 0, which starts an even
-frame. Segments of other channels met while it waits are discarded and not
-counted. The sums of the filled sub-band block and of the next two (whose
-history reaches back into it) carry ``tuser`` = 1.
+the expected channel, or whose ``tlast`` is not on beat 256, is an error. The
+error register counts it, and the input distributor completes the current
+sub-band block with zero samples for the bad segment and every channel after
+it through channel 7. What happens to the segment itself depends on the case:
+
+- A wrong ``tuser`` of 0 closes the block at once: the segment is taken as
+  channel 0 of the next sub-band block, so a lost end of a block costs no
+  time.
+- Any other wrong ``tuser`` is discarded up to and including its ``tlast``.
+- An early ``tlast`` ends the segment.
+- After beat 256 without ``tlast``, the next beat is taken as the first beat
+  of a new segment.
+
+Except in the first case, the distributor then waits for a segment of channel
+0, which starts an even frame. Segments of other channels met while it waits
+are discarded and counted in a register of their own, because each group of
+them is time that the output does not show. The sums of the filled sub-band
+block and of the next two (whose history reaches back into it) carry
+``tuser`` = 1.
 
 The same marking follows a core reset: the first two sub-band blocks after it
 read history that was never written, as zero, and carry ``tuser`` = 1.
