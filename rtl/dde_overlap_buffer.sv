@@ -1,0 +1,123 @@
+// Overlap buffer that takes the next block into the overlap RAM and gives it to the load pass.
+module dde_overlap_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // BLOCK INPUT
+  input  logic        write_valid,
+  input  logic [7:0]  write_index,
+  input  logic [63:0] write_data,
+  input  logic        commit,
+  output logic        held,
+
+  // LOAD PASS
+  input  logic        load_read,
+  input  logic [7:0]  load_address,
+  input  logic        load_done,
+  output logic [63:0] read_data          // two cycles after the read
+);
+
+  logic local_reset;
+
+  assign local_reset = !rst_n;
+
+  // BLOCK STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else if (commit) begin
+      held <= 1'b1;
+    end else if (load_done) begin
+      held <= 1'b0;
+    end
+  end
+
+  // RAM PINS
+  logic        access;
+  logic        pin_clock;
+  logic        ce;
+  logic        we;
+  logic [7:0]  address;
+  logic [63:0] pin_data;
+
+  assign access = write_valid || load_read;
+
+  dde_clock_gate u_pin_gate (
+    .clk     (clk),
+    .enable  (access),
+    .reset   (local_reset),
+    .scan_en (scan_en),
+    .gclk    (pin_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ce <= 1'b0;
+      we <= 1'b0;
+    end else begin
+      ce <= access;
+      we <= write_valid;
+    end
+  end
+
+  always_ff @(posedge pin_clock) begin
+    if (!rst_n) begin
+      address <= 8'd0;
+      pin_data <= 64'd0;
+    end else if (write_valid) begin
+      address <= write_index;
+      pin_data <= write_data;
+    end else begin
+      address <= load_address;
+    end
+  end
+
+  logic [63:0] ram_data;
+
+  dde_sram_256x64 u_ram (
+    .clk   (clk),
+    .ce    (ce),
+    .we    (we),
+    .addr  (address),
+    .wdata (pin_data),
+    .rdata (ram_data)
+  );
+
+  // READ DATA
+  logic read_pending;
+  logic read_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= ce && !we;
+    end
+  end
+
+  dde_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_pending),
+    .reset   (local_reset),
+    .scan_en (scan_en),
+    .gclk    (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (!rst_n) begin
+      read_data <= 64'd0;
+    end else begin
+      read_data <= ram_data;
+    end
+  end
+
+  // The top writes only while no block is held, so no load pass can meet a write.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write_valid && load_read));
+      assert (!(write_valid && held));
+    end
+  end
+
+endmodule
