@@ -27,14 +27,18 @@ numpy and no floating point on the data path.
   block (row ``r`` in words ``4r`` to ``4r + 3``), samples before the last core
   reset read as zero, the coarse offsets, the six passes with their join rules
   and the output block of 768 beats.
-- Input distributor. Channel order, the three segment errors, discard to
-  ``tlast``, zero fill through channel 7, the wait for channel 0, the discard
-  to the first ``tlast`` after a core reset, and the ``tuser`` marking of the
-  first two sub-band blocks after a reset and of a filled block and the two
-  after it.
+- Input distributor. Channel order and the segment errors with their zero
+  fill through channel 7: a wrong ``tuser`` of 0 closes the block and is taken
+  as channel 0 of the next, any other wrong ``tuser`` is discarded to its
+  ``tlast``, an early ``tlast`` ends the segment, and after beat 256 without
+  ``tlast`` the next beat opens a segment of its own. Then the wait for channel
+  0 with its count of discarded segments, the discard to the first ``tlast``
+  after a core reset, and the ``tuser`` marking of the first two sub-band
+  blocks after a reset and of a filled block and the two after it.
 - Register file. Reset values, address decode with bits 1:0 ignored, static
-  writes ignored while ``RUN`` is 1, the offset clamp, the commit of the staged
-  offsets by a ``DM_CONST`` write, and the error count and flags.
+  writes ignored while ``RUN`` is 1 or a frame or refill runs, the offset
+  clamp, the commit of the staged offsets by a ``DM_CONST`` write, the error
+  count and flags, ``DISCARDS`` and the ``STATUS`` bits.
 - DM setting copy. Each sub-band block uses the setting copied at the refill
   for its even frame. When that copy falls is a matter of timing, so the model
   takes, for each ``DM_CONST`` write, the sub-band block from which it takes
@@ -42,6 +46,28 @@ numpy and no floating point on the data path.
 
 The collect RAM images start each epoch with random contents, so any read of
 history from before the reset would show in the output.
+
+Some register values depend on timing that the model does not follow, such as
+whether a refill is still running. The model keeps only what it can be sure
+of, and the generator stops when a stimulus asks for anything else:
+
+- Quiet. Nothing can run after a core reset until ``RUN`` is set, and nothing
+  runs again once ``RUN`` has been clear for an ``IDLE`` of 2,500 cycles in an
+  epoch that has taken no data (a refill that had started ends within 2,048
+  cycles).
+- Refill window. The first ``RUN`` of an epoch on a quiet engine starts the
+  refill of bank 0 at once (all banks are empty), which copies DM block 0 and
+  runs for 2,048 cycles. The five register accesses after it are taken to land
+  while it runs, which holds even at twice the usual 150 cycles an access.
+- Static writes with ``RUN`` clear take effect when the engine is quiet and are
+  ignored inside the refill window. Anywhere else the outcome is open, and
+  such a write is refused.
+- ``STATUS`` is compared only where every bit is known: quiet or in the refill
+  window, no data taken since the reset, the input between segments, and
+  bits 7:4 known. A ``DM_CONST`` write with ``RUN`` clear sets its bit for
+  certain, since copies are made only when a refill starts.
+- ``ERROR`` and ``DISCARDS`` are read only between records, where no input
+  error or discard can be in flight.
 
 =====================  ====================================================
 file                   contents
@@ -67,7 +93,7 @@ commands run from the project root:
 
 The last command reads a stimulus file written by hand, checks its ``READ``
 records against the model and writes the expected file. The generator takes
-about three seconds for all runs and is deterministic (fixed seeds). One
+a few seconds for all runs and is deterministic (fixed seeds). One
 self-check compares the files in ``tests/cases`` with a fresh generation, so
 the vectors must be regenerated and committed with any change of the model.
 
@@ -109,6 +135,15 @@ A ``SEG`` record is a run of beats, not always a whole segment. A segment that
 is cut by a reset or an ``IDLE`` is written as two ``SEG`` records, the first
 with no ``tlast``. ``tuser`` matters only on the first beat of a segment.
 
+The bench drives ``tuser`` from ``aux`` on the first beat of a record and
+random values on the others, so every beat that opens a segment must be the
+first beat of a record. A segment without ``tlast`` on beat 256 is therefore a
+record of 256 beats with no ``tlast``, and the beat after it starts a new
+record. The port can still move beats for two to three cycles after ``rst_n``
+falls, and those beats are lost, so the first ``tlast`` after a ``CORE_RESET``
+must come at least five beats later. The model refuses a stimulus that breaks
+either rule.
+
 Expected records:
 
 ======  ===========  ==============================================================
@@ -131,12 +166,12 @@ kind    name         meaning
 The generator writes each candidate of an epoch in full, so no block of such an
 epoch stands ahead of its first ``VARIANT`` record.
 
-Every stimulus starts with the register writes in the order ``CHAN_C2``,
-``CHAN_C3``, ``DET_SHIFT``, the offsets, ``DM_CONST`` and ``CONTROL`` with
-``RUN`` set. A core reset, the one at power-up included, makes the input
-discard everything up to the first ``tlast``, so the traffic of every run and
-of every epoch begins with one segment that is discarded (channel 7 of the
-stream, or the rest of a segment cut by the reset).
+Every stimulus with output starts with the register writes in the order
+``CHAN_C2``, ``CHAN_C3``, ``DET_SHIFT``, the offsets, ``DM_CONST`` and
+``CONTROL`` with ``RUN`` set. A core reset, the one at power-up included,
+makes the input discard everything up to the first ``tlast``, so the traffic
+of every run and of every epoch begins with one segment that is discarded
+(channel 7 of the stream, or the rest of a segment cut by the reset).
 
 Settings
 --------
@@ -190,11 +225,13 @@ DM block  DM        ``DM_CONST``    offsets written, channel 0-7  chirp spread
 shift averages about 5,400, so the 8-bit powers average about 80, about 5%
 reach 255 and about 1% are 0.
 
-The stall run uses a full-range setting instead, with random nonzero 32-bit
-``CHAN_C2``, ``CHAN_C3`` and ``DM_CONST`` (blocks 1 and 3 at 2^31 or above)
-and random offsets from 1 to 31. This reaches every bit of the chirp
-arithmetic and of the offset adders, including the offset of channel 0, which
-is always 0 in the realistic setting.
+The workload and stall runs use a full-range setting instead, with random
+nonzero 32-bit ``CHAN_C2``, ``CHAN_C3`` and ``DM_CONST`` (blocks 1 and 3 at
+2^31 or above) and random offsets from 1 to 31. This reaches every bit of the
+chirp arithmetic and of the offset adders, including the offset of channel 0,
+which is always 0 in the realistic setting, so every setting of the power
+virus is nonzero. The chirp has unit gain, so ``DET_SHIFT`` 6 spreads the
+powers as above (mean 80, 5% at 255, 1% at 0 in the workload).
 
 Test plan
 ---------
@@ -202,90 +239,125 @@ Test plan
 Each bench run is one ``+test=NAME`` and plays the two files of that name.
 Random data are full-scale uniform I and Q, cut from one continuous stream a
 channel so that each segment repeats the last 128 samples of the one before.
+Every run is as short as its case allows, because the RTL simulation is slow.
 
 ``workload``
     The power virus and the throughput figure. Three sub-band blocks (six
-    frames) back to back with no idle and ``m_axis_tready`` held at 1, every
-    output checked. The bench prints ``FIGURE frame_cycles N`` for the longest
-    steady-state frame.
+    frames) with the full-range setting, back to back with no idle and
+    ``m_axis_tready`` held at 1, every output checked. The bench prints
+    ``FIGURE frame_cycles N`` for the longest steady-state frame.
 
 ``reset_core``
     ``rst_n`` alone at the minimum length in mid-traffic, twice. The first
-    reset cuts channel 3 of the second sub-band block after 100 beats. The rest
-    of that segment and channels 4 to 7 follow at once and must be discarded.
-    The second falls between channels 5 and 6 of the next block, and the
-    traffic goes on with 6, 7, 0, 1 and so on. Each epoch rewrites the
-    registers after the discarded segments. ``WAIT_OUT`` holds the input until
-    the output before each reset has arrived, so every listed block is checked.
+    reset cuts channel 5 of the first sub-band block after 100 beats, while the
+    first frame runs. This epoch gives no output, so it sets ``RUN`` alone. The
+    rest of the segment goes with the discard after reset, and channels 6 and 7
+    are discarded and counted (``DISCARDS`` 2, ``STATUS`` shows the wait). The
+    second reset falls between channels 5 and 6 of the next block, once the
+    output before it has arrived (``WAIT_OUT``), and the traffic goes on with 6,
+    7, 0, 1 and so on (``DISCARDS`` 1). Each epoch with output rewrites the
+    registers after the discarded segments and gives one sub-band block.
 
 ``reset_reg``
     ``reg_rst_n`` pulses after the register setup (with a read in the first
-    cycle after it), inside a segment and between segments. The data path
-    must give its output unchanged and every register must read back as
-    written. The bench adds its own resets in each cycle of a transfer.
+    cycle after it), inside a segment and between segments of one sub-band
+    block. The data path must give its output unchanged, and every register
+    must read back as written while the frames run. The bench adds its own
+    resets in each cycle of a transfer.
 
 ``reset_both``
     ``rst_n`` after five channels of the first sub-band block, followed at once
-    by ``reg_rst_n``. The reset values are read back (``STATUS`` shows the wait
-    for channel 0), the registers are written again and one sub-band block is
-    checked. The bench adds its own resets of both ports together.
+    by ``reg_rst_n``. Channel 5 goes with the discard after reset and 6 and 7
+    are counted. ``STATUS`` (the wait for channel 0), ``DISCARDS`` and the reset
+    values of every register are read back. The run gives no output, since
+    ``reset_core`` covers the data path after a core reset. The bench adds its
+    own resets of both ports together.
 
 ``stall``
-    Three sub-band blocks with the full-range setting and random idle gaps on
-    the input, also inside segments. The bench holds ``m_axis_tready`` low for
-    more than two frames and then gives it random gaps, and every word is
-    checked.
+    Two sub-band blocks with the full-range setting and random idle gaps on
+    the input, also inside segments, and channels 0 to 3 of a third block. The
+    bench holds ``m_axis_tready`` low for 25,000 cycles from the first output
+    and then gives it random gaps, and every word is checked. The frame of the
+    second block stops at its last inverse pass, so the third block's channels
+    are held back at ``s_axis_tready``. They never complete a block and give no
+    output.
 
 ``order``
-    A segment with the wrong ``tuser`` in place of channel 3 (sub-band block
-    1), an early ``tlast`` at beat 100 of channel 5 (block 2) and a late
-    ``tlast`` at beat 300 of channel 2 (block 3). The following channels of
-    each block are discarded while the input waits for channel 0. ``ERROR`` is
-    read after each error (count and flags) and cleared by writes of 0 and of
-    all ones. Blocks 1 to 5 carry ``tuser`` = 1 and block 6 carries 0.
+    Four segment errors in sub-band blocks 1 to 4, then three clean blocks:
+
+    - block 1 loses channel 7, and channel 0 of the next source block closes it
+      and opens block 2 at once (wrong ``tuser``);
+    - channel 7 of block 2 has no ``tlast`` on beat 256, and channel 0 follows
+      directly and opens block 3 (late ``tlast``);
+    - block 3 loses channel 3, so channel 4 is dropped and channels 5 to 7 are
+      discarded while the input waits (wrong ``tuser``, ``DISCARDS`` 3);
+    - channel 5 of block 4 ends with ``tlast`` on beat 100, and channels 6 and
+      7 are discarded (early ``tlast``, ``DISCARDS`` 2).
+
+    ``ERROR`` and ``DISCARDS`` are read after each case and cleared by writes
+    of 0, of all ones and of other values. Every block starts with channel 0
+    of the source block of its own number, so no time is lost. Blocks 1 to 6
+    carry ``tuser`` = 1 and block 7 carries 0.
 
 ``dm_rewrite``
     ``OFFSET_LO``, ``OFFSET_HI`` and ``DM_CONST`` of DM block 1 are rewritten
-    (DM 0.10 to 0.12) after channel 3 of sub-band block 2 while frames run. The
-    expected file has two variants, with the new setting from block 2 or from
-    block 3.
+    (DM 0.10 to 0.12) during the first frame, after channel 3 of the first
+    sub-band block and an ``IDLE`` of 2,500 cycles that costs no time (channel
+    4 waits for that frame anyway). The expected file has two variants, with
+    the new setting from block 1 or from block 2, and a design that ignores
+    the write matches neither.
 
 ``pulse``
     A dispersed pulse for DM block 2, noise of 6,000 rms on I and Q. In coarse
     channel ``c`` the pulse is the inverse of that block's chirp applied to a
     linear sweep, so that after the chirp row ``r`` sees it at fine sample
-    ``40 + o[c] + r``, the trial 63 path of the tree after the offsets. The
-    pulse starts in sub-band block 1, crosses two block boundaries and peaks at
-    trial 63, sum 24 of block 3 (13,472, against 7,200 for the best other
+    ``8 + o[c] + r``, the trial 63 path of the tree after the offsets. Rows 0
+    to 31 lie in sub-band block 1 and the rest in block 2, and the pulse peaks
+    at trial 63, sum 40 of block 2 (13,216, against 7,168 for the best other
     trial). The generator fails if the model puts the peak anywhere else.
 
 ``regs``
-    Reset values of every register and of ten unmapped addresses, address bits
-    1:0 ignored, field widths, the offset clamp, the commit by ``DM_CONST``,
-    writes to read-only and unmapped addresses, static writes while ``RUN`` is
-    1 (``ERROR`` bit 19) and after ``RUN`` is cleared, and ``ERROR`` cleared by
-    any write. A one-beat segment puts the input into its wait for channel 0,
-    so that ``STATUS`` can be compared.
+    Reset values of every register and of nine unmapped addresses, with
+    ``STATUS`` read last (0). A one-beat segment ends the discard after reset
+    (``STATUS`` 0x4), and two segments of other channels are then counted in
+    ``DISCARDS`` and cleared by a write. Address bits 1:0 are ignored, and the
+    run checks field widths, the offset clamp, the ``OFFSET_HI`` fields, the
+    commit by ``DM_CONST`` and its pending bits (``STATUS`` 0xF4), and writes to
+    read-only and unmapped addresses. ``RUN`` is then set and cleared at once:
+    ``STATUS`` reads 0xE6 (the refill of bank 0 runs and has copied DM block 0)
+    and a static write is ignored with ``ERROR`` bit 19. After an ``IDLE`` of
+    3,000 cycles static writes take effect (``STATUS`` 0xE4). Last come static
+    writes while ``RUN`` is 1, the writes that ``RUN`` does not block, and
+    ``ERROR`` cleared by any write.
 
 ==============  =========  ======  ================  ===========
 run             sub-band   output  records           run length
                 blocks     blocks  (stim / exp)      (cycles)
 ==============  =========  ======  ================  ===========
-``workload``    3          12      6,457 / 9,229     about 81,000
-``reset_core``  1 + 1 + 1  12      10,634 / 9,231    about 118,000
-``reset_reg``   1          4       2,381 / 3,077     about 41,000
-``reset_both``  0 + 1      4       4,465 / 3,078     about 59,000
-``stall``       3          12      6,477 / 9,229     about 82,000
-``order``       6          24      12,521 / 18,457   about 149,000
-``dm_rewrite``  3          12      6,461 / 18,459    about 81,000
-``pulse``       3          12      6,457 / 9,229     about 81,000
-``regs``        0          0       179 / 1           about 29,000
+``workload``    3          12      6,457 / 9,229     80,000
+``reset_core``  0 + 1 + 1  8       8,551 / 6,155     74,000
+``reset_reg``   1          4       2,382 / 3,077     36,000
+``reset_both``  0 + 0      0       2,379 / 2         15,000
+``stall``       2          8       5,446 / 6,153     83,000
+``order``       7          28      14,026 / 21,533   170,000
+``dm_rewrite``  2          8       4,406 / 12,307    58,000
+``pulse``       2          8       4,401 / 6,153     58,000
+``regs``        0          0       194 / 1           33,000
+all                                                  606,000
 ==============  =========  ======  ================  ===========
 
-The run lengths are estimates from 11,200 cycles a frame, 150 cycles a
-register access and a few thousand cycles to start and drain. The stall run
-adds the bench's own stall of about 25,000 cycles, and the register runs add
-the bench's own transfers. The files take 2.8 MB in all.
+The run lengths are estimates, which the generator prints. It follows each
+stimulus with 150 cycles a register access and one a beat, starts a frame of
+11,170 cycles once the four partitions hold their blocks, the frame before has
+ended and 2,048 cycles have passed since ``RUN`` was set, holds a segment until
+its partition has loaded the block before it, and counts a sub-band block out
+4,700 cycles after its odd frame. It adds the bench's 2,000 cycles of watching
+for extra output at the end, and 25,000 cycles for the stall of the stall run.
+The bench's own transfers in the register runs are not counted. For the
+workload, stall, pulse and dm_rewrite runs the estimate came within 1% of the
+cycle count of a bench run on the RTL. The order run is the longest, because each of its four errors closes a block of its own and
+the marking of the last filled block must be seen to end. The files take 2.4
+MB in all.
 
 Open timing and model readings
 ------------------------------
@@ -302,15 +374,23 @@ from block 1.
 The specification leaves a few points open, and the model reads them as
 follows:
 
-- A static write ignored while ``RUN`` is 1 sets ``ERROR`` bit 19 and leaves
-  the count alone. The count counts input errors only.
-- An error in the segment that stands for channel 0 (a wrong ``tuser`` where
-  channel 0 is expected, or a bad ``tlast`` on channel 0) fills the whole
-  sub-band block with zeros, as for any other channel. No run uses this case.
-- ``STATUS`` bit 2 during the discard up to the first ``tlast`` after a core
-  reset is not compared, because the register table gives 0 as its reset value
-  while the input is already discarding. Bit 1 is not compared once data has
-  been taken.
+- A static write that is ignored sets ``ERROR`` bit 19 and leaves the count
+  alone. The count counts input errors only.
+- An error in the segment that stands for channel 0 (a wrong ``tuser`` other
+  than 0 where channel 0 is expected, or a bad ``tlast`` on channel 0) fills
+  the whole sub-band block with zeros, as for any other channel, so the
+  blocks stay in step with the source. No run uses this case.
+- A segment with a wrong ``tuser`` counts as an error and not as a discard.
+  ``DISCARDS`` counts the segments opened while the input waits for channel 0,
+  which includes the one opened by the beat after a late ``tlast`` when it is
+  not channel 0. The remainder of a segment cut by a core reset is not
+  counted.
+- ``STATUS`` bit 2 is 0 during the discard up to the first ``tlast`` after a
+  core reset, as the register's reset value says, and 1 from then on until
+  channel 0 arrives.
+- The interface gives no outcome for a write to ``DISCARDS`` in the cycle of a
+  new discard. The model would read it as for ``ERROR`` (the new discard
+  alone), but the vectors never write it while a segment is discarded.
 - A zero-filled segment gives powers of exactly 0, because zeros pass the
   transforms unchanged.
 
@@ -318,8 +398,7 @@ Self-checks
 -----------
 
 ``python3 -m pytest model`` runs the checks below. Each was seen to fail once
-with a wrong constant put into a scratch copy of the model, which is the fault
-named in the table.
+on the fault named in the table, put into a scratch copy of the model.
 
 =========================================  ===========================================  ===============================
 check                                      what it compares                             fault that made it fail
@@ -338,16 +417,37 @@ tree delays                                trial ``d`` runs from 0 to ``d``, ste
 tree against shift-and-add                 exact joins equal the direct sum over the    wrong second-operand shift
                                            tree's own delays, and the real joins are 0
                                            to 160 above it
-pulse across a block boundary              peak at trial 63, sum 24, with nonzero       row mapping ``8c + g``
-                                           offsets
+pulse across a block boundary              peak at trial 63, sum 40 of block 2, with    row mapping ``8c + g``
+                                           nonzero offsets
 collect ring                               ring reads against an unbounded history,     history before reset not
                                            stale contents before reset read as 0        zeroed
 ring placement                             word and byte of a sample                    word from the low bits
-input distributor                          the three errors, fill and wait              fill from the next channel
-register rules, error count                clamp, commit, static writes, saturation     clamp at 18, count that wraps
-DM setting copy                            variants differ in blocks 2 and 3 of DM      effect one block late
-                                           block 1 only
-vectors are current                        ``tests/cases`` against a fresh generation   any of the above
-stimulus round trip                        the stimulus file run through the model
+channel 0 closes a block                   lost channel 7: fill, error, next block      ``tuser`` 0 dropped like any
+                                           starts with the channel 0 segment            wrong channel
+wrong channel                              drop, wait, ``DISCARDS`` counts the          discards not counted
+                                           segments met while waiting
+late ``tlast``                             the next beat opens a segment: channel 0     discard to the next ``tlast``
+                                           is taken, another is discarded and counted
+early ``tlast``                            fill from the bad segment on, wait           fill from the next channel
+discards after reset                       cut segment not counted, whole ones are,     flush counted, count that wraps
+                                           any write clears, saturation
+segment starts and reset slip              a segment start inside a record and a        either guard removed
+                                           ``tlast`` within four beats of a reset are
+                                           refused
+register rules, error count                clamp, commit, static writes, saturation,    clamp at 18, count that wraps,
+                                           ``DISCARDS`` decode                          ``DISCARDS`` unmapped
+``OFFSET_HI`` fields                       channel ``c`` in bits ``5(c-4) + 4`` to      fields at ``5c``
+                                           ``5(c-4)``
+static writes and refills                  ignored in the refill window, refused when   ``RUN`` alone holds them off,
+                                           open, applied after a long idle, no window   open outcome taken as applied,
+                                           after a second ``RUN``                       window after every ``RUN``
+``STATUS`` after reset and data            0 after reset, wait bit, busy bit in the     wait bit during the discard
+                                           window, not compared once data is taken      after reset
+DM setting copy                            candidates 1 and 2; variants differ in       effect one block late
+                                           blocks 1 and 2 of DM block 1 only
+order run keeps time                       block ``b`` starts with channel 0 of source  ``tuser`` 0 dropped, marking one
+                                           block ``b``; marking 1 to 6, block 7 clean   block too long
+vectors are current                        ``tests/cases`` against a fresh generation   clamp at 18
+stimulus round trip                        every stimulus file run through the model    ``IDLE`` records ignored
                                            gives the same expected file
 =========================================  ===========================================  ===============================

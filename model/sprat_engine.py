@@ -13,6 +13,7 @@ ADDR_CONTROL = 0x0004
 ADDR_STATUS = 0x0008
 ADDR_ERROR = 0x000C
 ADDR_DET_SHIFT = 0x0010
+ADDR_DISCARDS = 0x0014
 
 
 def addr_c2(channel):
@@ -43,6 +44,24 @@ ERROR_STATIC_WRITE = 1 << 19
 STATUS_RUN = 1 << 0
 STATUS_BUSY = 1 << 1
 STATUS_WAITING = 1 << 2
+STATUS_PENDING_SHIFT = 4
+
+COUNT_LIMIT = 0xFFFF
+STATIC_REGISTERS = ("det_shift", "c2", "c3")
+
+# A refill that RUN starts on an idle engine runs for 2,048 cycles, which is more than five
+# register accesses even at twice their usual length.
+REFILL_WINDOW_ACCESSES = 5
+
+# Once RUN is clear, a refill that had started ends within 2,048 cycles.
+QUIET_IDLE_CYCLES = 2500
+
+# The port can still move beats for up to three cycles after rst_n falls.
+RESET_SLIP_BEATS = 4
+
+
+class OpenOutcome(ValueError):
+    """The stimulus asks for an outcome that the specification leaves to timing."""
 
 
 def pack_offsets(offsets):
@@ -63,6 +82,7 @@ class RegisterFile:
         self.run = 0
         self.error_count = 0
         self.error_flags = 0
+        self.discards = 0
         self.det_shift = 0
         self.c2 = [0] * 8
         self.c3 = [0] * 8
@@ -71,8 +91,11 @@ class RegisterFile:
         self.staged = [[0] * 8 for _ in range(4)]
 
     def log_error(self, flag):
-        self.error_count = min(0xFFFF, self.error_count + 1)
+        self.error_count = min(COUNT_LIMIT, self.error_count + 1)
         self.error_flags |= flag
+
+    def log_discard(self):
+        self.discards = min(COUNT_LIMIT, self.discards + 1)
 
     def static_settings(self):
         return self.det_shift, tuple(self.c2), tuple(self.c3)
@@ -81,7 +104,7 @@ class RegisterFile:
         """Register name and index of a byte address, or None when unmapped."""
         addr &= 0xFFFC
         fixed = {ADDR_ID: "id", ADDR_CONTROL: "control", ADDR_STATUS: "status",
-                 ADDR_ERROR: "error", ADDR_DET_SHIFT: "det_shift"}
+                 ADDR_ERROR: "error", ADDR_DET_SHIFT: "det_shift", ADDR_DISCARDS: "discards"}
         if addr in fixed:
             return fixed[addr], 0
         if 0x0020 <= addr < 0x0040:
@@ -104,6 +127,8 @@ class RegisterFile:
             return status | (STATUS_RUN if self.run else 0)
         if name == "error":
             return self.error_count | self.error_flags
+        if name == "discards":
+            return self.discards
         if name == "det_shift":
             return self.det_shift
         if name == "c2":
@@ -117,11 +142,14 @@ class RegisterFile:
             return pack_offsets(self.staged[index][half:half + 4] + [0] * 4)[0]
         return 0
 
-    def write(self, addr, data):
-        """Returns the DM block whose constant was committed, else None."""
+    def write(self, addr, data, busy=False):
+        """Returns the DM block whose constant was committed, else None.
+
+        busy: a frame or a refill is running, which holds off static writes as RUN does.
+        """
         name, index = self.decode(addr)
         data &= 0xFFFFFFFF
-        if name in ("det_shift", "c2", "c3") and self.run:
+        if name in STATIC_REGISTERS and (self.run or busy):
             self.error_flags |= ERROR_STATIC_WRITE
             return None
         if name == "control":
@@ -129,6 +157,8 @@ class RegisterFile:
         elif name == "error":
             self.error_count = 0
             self.error_flags = 0
+        elif name == "discards":
+            self.discards = 0
         elif name == "det_shift":
             self.det_shift = data & 31
         elif name == "c2":
@@ -177,47 +207,122 @@ class Epoch:
 # INPUT DISTRIBUTOR AND ENGINE
 
 class Engine:
-    """Follows the stimulus in order and keeps what the expected output depends on."""
+    """Follows the stimulus in order and keeps what the expected output depends on.
+
+    Besides the data, the engine keeps what it can be sure of about timing: whether
+    nothing can be running (quiet), whether the refill that RUN started on a quiet engine
+    is certainly still running (the refill window), and which STATUS bits 7:4 are known.
+    """
 
     def __init__(self):
         self.regs = RegisterFile()
         self.epochs = []
-        self.core_reset()
+        self.core_reset(slip=False)
 
-    def core_reset(self):
+    def core_reset(self, slip=True):
+        """slip: the reset falls while the stimulus plays, so the port can still move beats."""
         self.regs.reset()
         self.epochs.append(Epoch())
         self.state = "flush"
+        self.flush_beats = 0
+        self.slip_beats = RESET_SLIP_BEATS if slip else 0
         self.expect = 0
         self.current = None
         self.beat_count = 0
         self.block_number = 0
-        self.taken_any = False
+        self.holding = False
+        self.quiet = True
+        self.window = 0
+        self.pending = [0] * 4
+        self.pending_known = [True] * 4
 
     @property
     def epoch(self):
         return self.epochs[-1]
 
+    # Timing
+
+    def close_window(self):
+        """Time has passed by an unknown amount, so later refills may have started."""
+        if self.window and self.regs.run:
+            self.forget_pending()
+        self.window = 0
+
+    def count_access(self):
+        if self.window == 1:
+            self.close_window()
+        elif self.window:
+            self.window -= 1
+
+    def forget_pending(self):
+        for k in range(4):
+            if self.pending[k]:
+                self.pending_known[k] = False
+
+    def idle(self, cycles):
+        self.close_window()
+        if not self.regs.run and not self.holding and cycles >= QUIET_IDLE_CYCLES:
+            self.quiet = True
+
+    def wait(self):
+        self.close_window()
+
+    def static_busy(self, name):
+        """Whether a frame or refill holds off a static write made with RUN clear."""
+        if name not in STATIC_REGISTERS or self.regs.run or self.quiet:
+            return False
+        if self.window:
+            return True
+        raise OpenOutcome("static write while a frame or refill may still be running")
+
+    def start_run(self, first):
+        if first and self.quiet and not self.holding:
+            # All banks are empty, so the refill of bank 0 starts at once and copies DM block 0.
+            self.pending[0] = 0
+            self.pending_known[0] = True
+            self.window = REFILL_WINDOW_ACCESSES
+        else:
+            self.forget_pending()
+            self.window = 0
+        self.quiet = False
+
     # Register port
 
     def write(self, addr, data):
-        committed = self.regs.write(addr, data)
-        if self.regs.run:
+        name, _ = self.regs.decode(addr)
+        was_running = self.regs.run
+        committed = self.regs.write(addr, data, self.static_busy(name))
+        self.count_access()
+        if self.regs.run and not was_running:
+            self.start_run(not self.epoch.run_seen)
             self.epoch.run_seen = True
         if committed is not None:
+            self.pending[committed] = 1
+            self.pending_known[committed] = not self.regs.run
             self.epoch.dm_writes.append(DmWrite(committed, self.regs.dm_const[committed],
                                                 self.regs.committed[committed],
                                                 self.effect_candidates()))
 
     def read(self, addr):
         """Expected read data and whether the bench can compare it."""
-        status = STATUS_WAITING if self.state in ("wait", "skip") else 0
         name, _ = self.regs.decode(addr)
-        value = self.regs.read(addr, status)
-        # Bit 1 (frames or tree busy) depends on timing once data has been taken, and
-        # bit 2 is left open while the input discards up to the first tlast after reset.
-        comparable = name != "status" or (not self.taken_any and self.state != "flush")
+        if name == "status":
+            value, comparable = self.status()
+        else:
+            value = self.regs.read(addr)
+            comparable = name != "discards" or self.state != "skip"
+        self.count_access()
         return value, comparable
+
+    def status(self):
+        waiting = {"flush": 0, "wait": 1, "expect": 0, "take": 0}
+        value = STATUS_WAITING if waiting.get(self.state) else 0
+        value |= STATUS_BUSY if self.window else 0
+        for k in range(4):
+            value |= self.pending[k] << (STATUS_PENDING_SHIFT + k)
+        known = ((self.quiet or self.window) and self.state in waiting and not self.holding
+                 and all(self.pending_known))
+        return self.regs.read(ADDR_STATUS, value), bool(known)
 
     def effect_candidates(self):
         """Sub-band blocks from which a DM_CONST write can take effect.
@@ -245,51 +350,63 @@ class Engine:
     def start_block(self):
         self.block_number += 1
         self.current = SubbandBlock(self.block_number, self.regs.static_settings())
+        self.expect = 0
 
     def finish_block(self):
         self.epoch.blocks.append(self.current)
         self.current = None
         self.expect = 0
 
-    def fail_segment(self, flag, channel, then):
-        """Error: count it, fill this channel through 7 with zeros, wait for channel 0."""
+    def fail_segment(self, flag, channel):
+        """Error: count it and close the sub-band block with zeros from this channel on."""
         self.regs.log_error(flag)
         if self.current is None:
             self.start_block()
         self.current.segments[channel:] = 0
         self.current.filled = True
         self.finish_block()
-        self.state = then
 
     def beat(self, data, last, user):
+        """One input beat. user is tuser of a SEG record's first beat and None after it."""
+        self.close_window()
         state = self.state
+        if state == "flush":
+            self.flush_beats += 1
+            if last and self.flush_beats <= self.slip_beats:
+                raise OpenOutcome("tlast within %d beats of a core reset" % self.slip_beats)
         if state in ("flush", "skip", "drop"):
             if last:
                 self.state = "wait"
             return
 
         if state in ("wait", "expect"):
+            if user is None:
+                raise OpenOutcome("a segment starts inside a SEG record, where tuser is random")
             if state == "wait" and user != 0:
+                self.regs.log_discard()
                 self.state = "wait" if last else "skip"
                 return
             if state == "expect" and user != self.expect:
-                self.fail_segment(ERROR_TUSER, self.expect, "wait" if last else "drop")
-                return
-            if state == "wait":
-                self.expect = 0
-            if self.expect == 0:
+                self.fail_segment(ERROR_TUSER, self.expect)
+                if user != 0:
+                    self.state = "wait" if last else "drop"
+                    return
+            if user == 0:
                 self.start_block()
             self.state = "take"
             self.beat_count = 0
-            self.taken_any = True
+            self.holding = True
 
         channel = self.expect
         self.current.segments[channel, self.beat_count] = data
         self.beat_count += 1
         if last and self.beat_count < sprat_model.SEGMENT_BEATS:
-            self.fail_segment(ERROR_EARLY_TLAST, channel, "wait")
+            self.fail_segment(ERROR_EARLY_TLAST, channel)
+            self.state = "wait"
         elif self.beat_count == sprat_model.SEGMENT_BEATS and not last:
-            self.fail_segment(ERROR_LATE_TLAST, channel, "drop")
+            # The next beat opens a segment of its own.
+            self.fail_segment(ERROR_LATE_TLAST, channel)
+            self.state = "wait"
         elif self.beat_count == sprat_model.SEGMENT_BEATS:
             if channel == 7:
                 self.finish_block()
@@ -354,24 +471,30 @@ class Engine:
         pending = []
         for kind, aux, payload in records:
             if kind == vector_format.SEG:
-                pending = [aux & 7, payload & 0x1FF, (payload >> 16) & 0x1FF, []]
+                pending = [aux & 7, payload & 0x1FF, (payload >> 16) & 0x1FF, 0]
                 continue
             if kind == vector_format.BEAT:
-                user, count, last_at, seen = pending
-                seen.append(payload)
-                number = len(seen)
-                self.beat(payload, last_at == number, user)
+                pending[3] += 1
+                user, count, last_at, number = pending
+                self.beat(payload, last_at == number, user if number == 1 else None)
                 continue
             if kind == vector_format.WRITE:
                 self.write((payload >> 32) & 0xFFFF, payload & 0xFFFFFFFF)
             elif kind == vector_format.READ:
-                value, _ = self.read((payload >> 32) & 0xFFFF)
+                value, comparable = self.read((payload >> 32) & 0xFFFF)
                 mask = {0: 0xFFFFFFFF, 1: 0xFFFF, 2: 0}[aux]
+                if mask and not comparable:
+                    raise OpenOutcome("READ 0x%04x compares a value that timing leaves open"
+                                      % ((payload >> 32) & 0xFFFF))
                 if (value ^ payload) & mask:
                     raise ValueError("READ 0x%04x expects 0x%08x, model gives 0x%08x"
                                      % ((payload >> 32) & 0xFFFF, payload & 0xFFFFFFFF, value))
             elif kind == vector_format.CORE_RESET:
                 self.core_reset()
+            elif kind == vector_format.IDLE:
+                self.idle(payload)
+            elif kind in (vector_format.WAIT_OUT, vector_format.WAIT_DRAIN):
+                self.wait()
             elif kind == vector_format.END:
                 break
 

@@ -7,9 +7,10 @@ import numpy as np
 import gen_vectors
 import signals
 from sprat_engine import (
-    ADDR_CONTROL, ADDR_DET_SHIFT, ADDR_ERROR, ADDR_STATUS, ERROR_EARLY_TLAST,
-    ERROR_LATE_TLAST, ERROR_STATIC_WRITE, ERROR_TUSER, Engine, ID_VALUE, RegisterFile,
-    STATUS_WAITING, addr_c3, addr_dm_const, addr_offset_lo, expected_records, pack_offsets)
+    ADDR_CONTROL, ADDR_DET_SHIFT, ADDR_DISCARDS, ADDR_ERROR, ADDR_STATUS, ERROR_EARLY_TLAST,
+    ERROR_LATE_TLAST, ERROR_STATIC_WRITE, ERROR_TUSER, Engine, ID_VALUE, OpenOutcome,
+    QUIET_IDLE_CYCLES, RegisterFile, STATUS_BUSY, STATUS_RUN, STATUS_WAITING, addr_c2, addr_c3,
+    addr_dm_const, addr_offset_hi, addr_offset_lo, expected_records, pack_offsets)
 import sprat_model
 import vector_format
 
@@ -161,13 +162,14 @@ def test_pulse_peaks_at_trial_63():
     offsets = settings.stored_offsets(gen_vectors.PULSE_BLOCK)
     assert min(offsets[1:]) > 0
 
-    # Row 0 arrives in sub-band block 1 and row 63 in block 3.
+    # Row 0 arrives in sub-band block 1 and row 63 in block 2.
     first = gen_vectors.PULSE_FIRST_SAMPLE
-    assert first // 48 == 0 and (first + offsets[7] + 63) // 48 == 2
+    last_block = gen_vectors.PULSE_SUBBAND_BLOCKS
+    assert first // 48 == 0 and (first + offsets[7] + 63) // 48 == last_block - 1
 
     test = gen_vectors.pulse()
     trial, sample, sums = gen_vectors.check_pulse(test.engine)
-    assert (trial, sample) == (63, first - 16)
+    assert (trial, sample) == (63, gen_vectors.pulse_sum_index(last_block, first))
     assert sums[63, sample] > 1.5 * np.delete(sums, 63, axis=0).max()
 
 
@@ -208,34 +210,124 @@ def test_ring_places_samples_in_words():
 def send(engine, channel, beats=256, last_at=None, data=1):
     last_at = beats if last_at is None else last_at
     for number in range(1, beats + 1):
-        engine.beat(data, number == last_at, channel)
+        engine.beat(data, number == last_at, channel if number == 1 else None)
 
 
-def test_distributor_rules():
+def running_engine():
+    """An engine that has taken one whole sub-band block and is at channel 0 again."""
     engine = Engine()
-    send(engine, 0)
+    send(engine, 7)
     for c in range(8):
         send(engine, c)
-    send(engine, 0)
-    send(engine, 4)
+    return engine
+
+
+def test_channel_0_closes_block():
+    engine = running_engine()
+    for c in range(7):
+        send(engine, c, data=2)
+    send(engine, 0, data=3)
     assert engine.regs.read(ADDR_ERROR) == ERROR_TUSER | 1
-    for c in (5, 6, 7, 3):
+    assert engine.regs.read(ADDR_DISCARDS) == 0
+
+    # Block 2 lost channel 7 only, and block 3 started with no segment lost.
+    filled = engine.epoch.blocks[1]
+    assert filled.filled and (filled.segments[:7] == 2).all() and not filled.segments[7].any()
+    assert engine.current is not None and engine.current.number == 3
+    assert (engine.current.segments[0] == 3).all()
+    for c in range(1, 8):
+        send(engine, c, data=3)
+    assert len(engine.epoch.blocks) == 3 and not engine.epoch.blocks[2].filled
+
+
+def test_wrong_channel_waits_and_counts_discards():
+    engine = running_engine()
+    send(engine, 0)
+    send(engine, 2)
+    assert engine.regs.read(ADDR_ERROR) == ERROR_TUSER | 1
+    assert engine.read(ADDR_STATUS) == (STATUS_WAITING, False)
+    for c in (3, 4, 5):
         send(engine, c)
     assert engine.regs.read(ADDR_ERROR) == ERROR_TUSER | 1
-    assert engine.read(ADDR_STATUS)[0] & STATUS_WAITING
-
+    assert engine.regs.read(ADDR_DISCARDS) == 3
     send(engine, 0)
-    send(engine, 1, beats=10)
-    send(engine, 0)
-    send(engine, 1, beats=300)
-    flags = ERROR_TUSER | ERROR_EARLY_TLAST | ERROR_LATE_TLAST
-    assert engine.regs.read(ADDR_ERROR) == flags | 3
+    assert engine.current.number == 3
+    filled = engine.epoch.blocks[1]
+    assert filled.segments[0].all() and not filled.segments[1:].any()
 
+
+def test_late_tlast_next_beat_opens_segment():
+    engine = running_engine()
+    for c in range(7):
+        send(engine, c)
+    send(engine, 7, last_at=0)
+    assert engine.regs.read(ADDR_ERROR) == ERROR_LATE_TLAST | 1
+    send(engine, 0, data=5)
+    assert engine.current is not None and engine.current.number == 3
+    assert (engine.current.segments[0] == 5).all()
     blocks = engine.epoch.blocks
-    assert [b.filled for b in blocks] == [False, True, True, True]
-    assert blocks[1].segments[0].all() and not blocks[1].segments[1:].any()
-    assert not blocks[2].segments[1:].any()
-    assert blocks[3].segments[0].all() and not blocks[3].segments[1:].any()
+    assert blocks[1].filled and blocks[1].segments[6].all() and not blocks[1].segments[7].any()
+
+    # The beat after beat 256 of another channel opens a segment that is not channel 0.
+    send(engine, 1, last_at=0)
+    send(engine, 4, beats=30)
+    assert engine.regs.read(ADDR_DISCARDS) == 1
+    send(engine, 0)
+    assert engine.current.number == 4
+    assert engine.regs.read(ADDR_ERROR) == ERROR_LATE_TLAST | 2
+
+
+def test_early_tlast_ends_segment():
+    engine = running_engine()
+    send(engine, 0)
+    send(engine, 1, last_at=10, beats=10)
+    assert engine.regs.read(ADDR_ERROR) == ERROR_EARLY_TLAST | 1
+    send(engine, 2)
+    send(engine, 0)
+    assert engine.regs.read(ADDR_DISCARDS) == 1
+    assert not engine.epoch.blocks[1].segments[1:].any()
+
+
+def test_discards_after_reset():
+    engine = running_engine()
+    send(engine, 0)
+    send(engine, 1, beats=100, last_at=0)
+    engine.core_reset()
+    # The rest of the cut segment goes with the discard after reset and is not counted.
+    send(engine, 1, beats=156)
+    assert engine.regs.read(ADDR_DISCARDS) == 0
+    send(engine, 2)
+    send(engine, 3)
+    assert engine.regs.read(ADDR_DISCARDS) == 2
+    engine.write(ADDR_DISCARDS, 0x80000000)
+    assert engine.regs.read(ADDR_DISCARDS) == 0
+
+    engine.regs.discards = 0xFFFE
+    send(engine, 4)
+    send(engine, 5)
+    assert engine.regs.read(ADDR_DISCARDS) == 0xFFFF
+
+
+def test_segment_start_needs_record_tuser():
+    engine = running_engine()
+    try:
+        engine.beat(1, False, None)
+    except OpenOutcome:
+        pass
+    else:
+        raise AssertionError("segment start inside a record accepted")
+
+    # A tlast that the reset can move into the old epoch is refused.
+    engine = running_engine()
+    engine.core_reset()
+    send(engine, 3, beats=5)
+    engine.core_reset()
+    try:
+        send(engine, 3, beats=2)
+    except OpenOutcome:
+        pass
+    else:
+        raise AssertionError("tlast two beats after a reset accepted")
 
 
 def test_error_count_saturates_and_clears():
@@ -264,17 +356,85 @@ def test_register_rules():
     regs.write(addr_dm_const(0), 77)
     assert regs.read(addr_dm_const(0)) == 77
     assert regs.read(0x0070) == 0 and regs.read(0x0003) == ID_VALUE
+    assert regs.decode(0x0016) == ("discards", 0) and regs.read(0x0018) == 0
+
+
+def test_offset_hi_fields():
+    regs = RegisterFile()
+    # Channel c of 4 to 7 sits in bits 5(c - 4) + 4 to 5(c - 4).
+    regs.write(addr_offset_hi(3), (3 << 0) | (9 << 5) | (17 << 10) | (30 << 15) | (0x1F << 20))
+    assert regs.staged[3] == [0, 0, 0, 0, 3, 9, 17, 17]
+    assert pack_offsets([0] * 4 + [3, 9, 17, 17])[1] == regs.read(addr_offset_hi(3))
+    assert regs.read(addr_offset_hi(3)) == 3 | (9 << 5) | (17 << 10) | (17 << 15)
+
+
+def test_static_writes_follow_frames_and_refills():
+    engine = Engine()
+    engine.write(addr_dm_const(1), 5)
+    assert engine.read(ADDR_STATUS) == (1 << 5, True)
+
+    # RUN starts the refill of bank 0, which copies DM block 0 and holds off static writes
+    # after RUN is cleared again.
+    engine.write(ADDR_CONTROL, 1)
+    engine.write(ADDR_CONTROL, 0)
+    assert engine.read(ADDR_STATUS) == (STATUS_BUSY | 1 << 5, True)
+    engine.write(addr_c2(4), 7)
+    assert engine.regs.c2[4] == 0 and engine.regs.read(ADDR_ERROR) == ERROR_STATIC_WRITE
+
+    # Past the window the outcome is open until an idle outlasts the refill.
+    for _ in range(3):
+        engine.read(ADDR_ERROR)
+    try:
+        engine.write(addr_c2(4), 7)
+    except OpenOutcome:
+        pass
+    else:
+        raise AssertionError("static write with an open outcome accepted")
+    engine.idle(QUIET_IDLE_CYCLES)
+    engine.write(addr_c2(4), 7)
+    assert engine.regs.c2[4] == 7
+    assert engine.read(ADDR_STATUS) == (1 << 5, True)
+
+    # A second RUN finds banks full or empty by timing, so STATUS is open from then on.
+    engine.write(ADDR_CONTROL, 1)
+    assert engine.read(ADDR_STATUS)[1] is False
+    engine.write(ADDR_CONTROL, 0)
+    engine.idle(QUIET_IDLE_CYCLES)
+    assert engine.read(ADDR_STATUS)[1] is False
+
+
+def test_status_after_reset_and_data():
+    engine = Engine()
+    assert engine.read(ADDR_STATUS) == (0, True)
+    send(engine, 5)
+    assert engine.read(ADDR_STATUS) == (STATUS_WAITING, True)
+    engine.write(ADDR_CONTROL, 1)
+    assert engine.read(ADDR_STATUS) == (STATUS_RUN | STATUS_BUSY | STATUS_WAITING, True)
+    send(engine, 0)
+    assert engine.read(ADDR_STATUS)[1] is False
 
 
 def test_dm_setting_follows_effect_block():
     test = gen_vectors.dm_rewrite()
     (epoch,) = test.engine.epochs
     (write,) = [w for w in epoch.dm_writes if w.candidates != (1,)]
-    assert write.candidates == (2, 3)
+    assert write.candidates == (1, 2)
     early, late = test.engine.expected()[0]
-    changed = [i for i in range(12) if not np.array_equal(early[i][2], late[i][2])]
-    # Block 3 differs too, because its tree reads block 2's powers from the ring.
-    assert changed == [4 + gen_vectors.REWRITE_BLOCK, 8 + gen_vectors.REWRITE_BLOCK]
+    changed = [i for i in range(8) if not np.array_equal(early[i][2], late[i][2])]
+    # Block 2 differs too, because its tree reads block 1's powers from the ring.
+    assert changed == [gen_vectors.REWRITE_BLOCK, 4 + gen_vectors.REWRITE_BLOCK]
+
+
+def test_order_run_keeps_time():
+    test = gen_vectors.order()
+    streams = signals.random_streams(np.random.default_rng(606), 7)
+    blocks = test.engine.epoch.blocks
+    assert [b.filled for b in blocks] == [True] * 4 + [False] * 3
+    # Every sub-band block starts with channel 0 of the source block of the same number.
+    for block in blocks:
+        assert np.array_equal(block.segments[0], signals.segments(streams, block.number)[0])
+    users = [user for _, user, _ in test.engine.expected()[0][0]]
+    assert users == [1] * 24 + [0] * 4
 
 
 # VECTORS
@@ -293,7 +453,8 @@ def test_vectors_are_current():
 
 
 def test_stimulus_file_round_trip():
-    test = gen_vectors.reset_both()
-    engine = Engine()
-    engine.run_records(test.records)
-    assert expected_records(engine) == expected_records(test.engine)
+    for build in gen_vectors.TESTS.values():
+        test = build()
+        engine = Engine()
+        engine.run_records(test.records)
+        assert expected_records(engine) == expected_records(test.engine)
