@@ -1,0 +1,187 @@
+// Dedispersion datapath: collector, tree sum, output stage and the six 256x256 RAMs.
+module dde_dedisperser #(
+  parameter int TREE_LANES = 16
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // PARTITIONS
+  input  logic [3:0][1:0]  pwr_valid,
+  input  logic [3:0][15:0] pwr_data,
+  input  logic [3:0][1:0]  pwr_block,
+  input  logic [3:0][2:0]  pwr_channel,
+  input  logic [3:0][11:0] pwr_position,
+  input  logic [3:0]       pwr_last,
+  output logic [3:0]       frame_release,
+
+  // FRAME CONTROL
+  input  logic             frame_start,
+  input  logic             frame_parity,
+  input  logic             frame_filled,
+  output logic             collector_idle,
+  output logic             tree_busy,
+
+  // CHIRP GENERATOR
+  input  logic [3:0][39:0] chirp_offsets,
+
+  // OUTPUT STREAM
+  output logic [63:0]      m_axis_tdata,
+  output logic             m_axis_tvalid,
+  input  logic             m_axis_tready,
+  output logic             m_axis_tlast,
+  output logic             m_axis_tuser
+);
+
+  logic [3:0]        block_ready;
+  logic [3:0]        block_user;
+  logic [3:0][2:0]   block_position;
+  logic [3:0][39:0]  block_offsets;
+  logic              block_taken;
+  logic              block_read;
+  logic [1:0]        block_index;
+  logic [3:0]        ram_request;
+  logic              ram_write;
+  logic [7:0]        ram_address;
+  logic [255:0]      ram_data;
+  logic [1:0]        ram_keep;
+  logic              ram_zero;
+  logic              collect_read;
+  logic [7:0]        collect_address;
+  logic [3:0][255:0] collect_data;
+  logic              tree_read;
+  logic              tree_read_ram;
+  logic [7:0]        tree_read_address;
+  logic              tree_write;
+  logic              tree_write_ram;
+  logic [7:0]        tree_write_address;
+  logic [255:0]      tree_write_data;
+  logic [1:0][255:0] tree_data;
+  logic              beat_room;
+  logic              beat_reserve;
+  logic              beat_valid;
+  logic [63:0]       beat_data;
+  logic              beat_last;
+  logic              beat_user;
+
+  dde_collector u_collector (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .pwr_valid      (pwr_valid),
+    .pwr_data       (pwr_data),
+    .pwr_block      (pwr_block),
+    .pwr_channel    (pwr_channel),
+    .pwr_position   (pwr_position),
+    .pwr_last       (pwr_last),
+    .frame_release  (frame_release),
+    .frame_start    (frame_start),
+    .frame_parity   (frame_parity),
+    .frame_filled   (frame_filled),
+    .collector_idle (collector_idle),
+    .chirp_offsets  (chirp_offsets),
+    .block_ready    (block_ready),
+    .block_user     (block_user),
+    .block_position (block_position),
+    .block_offsets  (block_offsets),
+    .block_taken    (block_taken),
+    .block_read     (block_read),
+    .block_index    (block_index),
+    .ram_request    (ram_request),
+    .ram_write      (ram_write),
+    .ram_address    (ram_address),
+    .ram_data       (ram_data),
+    .ram_keep       (ram_keep),
+    .ram_zero       (ram_zero)
+  );
+
+  // COLLECT RAMS
+  for (genvar k = 0; k < 4; k++) begin : g_collect
+    dde_t_collect_ram u_ram (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .tree_read       (collect_read && block_index == 2'(k)),
+      .tree_address    (collect_address),
+      .collect_request (ram_request[k]),
+      .collect_write   (ram_write),
+      .collect_address (ram_address),
+      .collect_data    (ram_data),
+      .collect_keep    (ram_keep),
+      .collect_zero    (ram_zero),
+      .read_data       (collect_data[k])
+    );
+  end
+
+  // TREE RAMS
+  for (genvar t = 0; t < 2; t++) begin : g_tree
+    dde_t_tree_ram u_ram (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .read          (tree_read && tree_read_ram == 1'(t)),
+      .read_address  (tree_read_address),
+      .write         (tree_write && tree_write_ram == 1'(t)),
+      .write_address (tree_write_address),
+      .write_data    (tree_write_data),
+      .read_data     (tree_data[t])
+    );
+  end
+
+  dde_tree_sum #(
+    .TREE_LANES (TREE_LANES)
+  ) u_tree (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .block_ready        (block_ready),
+    .block_user         (block_user),
+    .block_position     (block_position),
+    .block_offsets      (block_offsets),
+    .block_taken        (block_taken),
+    .block_read         (block_read),
+    .block_index        (block_index),
+    .busy               (tree_busy),
+    .collect_read       (collect_read),
+    .collect_address    (collect_address),
+    .collect_data       (collect_data),
+    .tree_read          (tree_read),
+    .tree_read_ram      (tree_read_ram),
+    .tree_read_address  (tree_read_address),
+    .tree_write         (tree_write),
+    .tree_write_ram     (tree_write_ram),
+    .tree_write_address (tree_write_address),
+    .tree_write_data    (tree_write_data),
+    .tree_data          (tree_data),
+    .beat_room          (beat_room),
+    .beat_reserve       (beat_reserve),
+    .beat_valid         (beat_valid),
+    .beat_data          (beat_data),
+    .beat_last          (beat_last),
+    .beat_user          (beat_user)
+  );
+
+  dde_output u_output (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .beat_reserve  (beat_reserve),
+    .beat_room     (beat_room),
+    .beat_valid    (beat_valid),
+    .beat_data     (beat_data),
+    .beat_last     (beat_last),
+    .beat_user     (beat_user),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser)
+  );
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!(TREE_LANES != 8 && TREE_LANES != 16 && TREE_LANES != 32));
+  end
+
+endmodule

@@ -1,0 +1,72 @@
+// Tree ping-pong RAM with its request and read registers, placed beside the macro.
+module dde_t_tree_ram (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         read,
+  input  logic [7:0]   read_address,
+  input  logic         write,
+  input  logic [7:0]   write_address,
+  input  logic [255:0] write_data,        // held through the cycle after the write request
+
+  output logic [255:0] read_data
+);
+
+  logic         access;
+  logic         write_access;
+  logic [7:0]   address;
+  logic         read_done;
+  logic [255:0] macro_data;
+  logic         read_clock;
+
+  // REQUEST REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access       <= 1'b0;
+      write_access <= 1'b0;
+      read_done    <= 1'b0;
+    end else begin
+      access       <= read | write;
+      write_access <= write;
+      read_done    <= access & ~write_access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write)
+      address <= write_address;
+    else
+      address <= read_address;
+  end
+
+  // MACRO
+  dde_sram_256x256 u_sram (
+    .clk   (clk),
+    .ce    (access),
+    .we    (write_access),
+    .addr  (address),
+    .wdata (write_data),
+    .rdata (macro_data)
+  );
+
+  // READ REGISTER
+  dde_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_done),
+    .reset   (~rst_n),
+    .scan_en (scan_en),
+    .gclk    (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data <= macro_data;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!(read && write));
+  end
+
+endmodule
