@@ -536,6 +536,8 @@ module sprat_dde_tb;
 
   // REGISTER SHADOW
   logic [31:0] shadow [64];
+  bit          shadow_unknown [64];   // a static write whose outcome depends on frames still running
+  bit          run_was_set = 1'b0;    // RUN has been 1 since the last core reset
   bit          error_known = 1'b1;
 
   function automatic int word_of(input logic [15:0] address);
@@ -545,7 +547,7 @@ module sprat_dde_tb;
   endfunction
 
   function automatic bit is_mapped(input int word);
-    return (word >= 0 && word <= 4) || (word >= 8 && word <= 27) || (word >= 32 && word <= 39);
+    return (word >= 0 && word <= 5) || (word >= 8 && word <= 27) || (word >= 32 && word <= 39);
   endfunction
 
   function automatic bit is_static(input int word);
@@ -553,7 +555,7 @@ module sprat_dde_tb;
   endfunction
 
   function automatic bit is_writable(input int word);
-    return word == 1 || word == 3 || word == 4 || (word >= 8 && word <= 27) || (word >= 32 && word <= 39);
+    return word == 1 || word == 3 || word == 4 || word == 5 || (word >= 8 && word <= 27) || (word >= 32 && word <= 39);
   endfunction
 
   function automatic logic [31:0] clamp_offsets(input logic [31:0] data);
@@ -573,16 +575,19 @@ module sprat_dde_tb;
   endfunction
 
   task automatic shadow_reset();
-    for (int word = 0; word < 64; word++)
+    for (int word = 0; word < 64; word++) begin
       shadow[word] = '0;
+      shadow_unknown[word] = 1'b0;
+    end
     shadow[0] = ID_VALUE;
+    run_was_set = 1'b0;
   endtask
 
   // The value that a write leaves in its register, for the registers that keep it.
   function automatic logic [31:0] written_value(input int word, input logic [31:0] data);
     if (word == 1)
       return data & 32'h1;
-    if (word == 3)
+    if (word == 3 || word == 5)
       return '0;
     if (word == 4)
       return data & 32'h1F;
@@ -596,10 +601,19 @@ module sprat_dde_tb;
     word = word_of(address);
     if (!is_mapped(word) || !is_writable(word))
       return;
-    if (is_static(word) && shadow_run())
+    if (is_static(word) && shadow_run()) begin
       shadow[3] = shadow[3] | ERROR_STATIC;
-    else
+    end else if (is_static(word) && run_was_set) begin
+      // A frame or refill may still run after RUN is cleared, and the write is then refused.
       shadow[word] = written_value(word, data);
+      shadow_unknown[word] = 1'b1;
+      error_known = 1'b0;
+    end else begin
+      shadow[word] = written_value(word, data);
+      shadow_unknown[word] = 1'b0;
+    end
+    if (word == 1 && data[0])
+      run_was_set = 1'b1;
   endtask
 
   // Expected read value and the bits that are known.
@@ -611,9 +625,16 @@ module sprat_dde_tb;
     if (!is_mapped(word))
       return;
     value = shadow[word];
+    if (shadow_unknown[word])
+      mask = '0;
+    // STATUS bits 7:1 follow frames, refills, the input and the chirp copies
     if (word == 2) begin
       value = {31'd0, shadow_run()};
-      mask = 32'hFFFF_FFF9;
+      mask = 32'hFFFF_FF01;
+    end
+    if (word == 5) begin
+      value = '0;
+      mask = 32'hFFFF_0000;
     end
     if (word == 3 && !error_known) begin
       value = '0;
@@ -720,12 +741,13 @@ module sprat_dde_tb;
   bit          resets_before = 1'b0;
   logic [31:0] rdata_before = '0;
   int          reg_reset_edges = 0;   // reg_clk edges since a reset pin fell
+  bit          req_before = 1'b0;
 
   always @(posedge reg_clk) begin
     if (reg_checks_on && !failed) begin
       if ((!rst_n || !reg_rst_n) && reg_ack && reg_reset_edges >= SYNC_EDGES)
         fail($sformatf("reg_ack is 1 while a reset is asserted (rst_n %b, reg_rst_n %b; %s)", rst_n, reg_rst_n, player_state));
-      if (reg_ack && !ack_before && !reg_req)
+      if (reg_ack && !ack_before && !req_before)
         fail("reg_ack rose with no request");
       if (!reg_ack && ack_before && reg_req && resets_before && rst_n && reg_rst_n)
         fail("reg_ack fell while reg_req was still 1");
@@ -733,6 +755,7 @@ module sprat_dde_tb;
         fail($sformatf("reg_rdata changed from %h to %h while reg_ack was 1 after a read", rdata_before, reg_rdata));
     end
     ack_before = reg_ack;
+    req_before = reg_req;
     reg_reset_edges = (rst_n && reg_rst_n) ? 0 : reg_reset_edges + 1;
     resets_before = rst_n && reg_rst_n;
     rdata_before = reg_rdata;
