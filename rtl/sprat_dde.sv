@@ -1,6 +1,6 @@
 // Sprat-DDE top level: spine units, four partitions and the dedisperser.
 module sprat_dde #(
-  parameter int TREE_LANES = 16
+  parameter int TREE_LANES = 8     // nearest the planned size of the top; see the run record of the first synthesis
 ) (
   input  logic        clk,
   input  logic        rst_n,
