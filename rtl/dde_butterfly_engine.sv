@@ -51,8 +51,10 @@ module dde_butterfly_engine (
   logic [6:0] bank_op;         // result into a bank pair
   logic [6:0] spectrum_op;     // result into the spectrum RAM
   logic [6:0] detect_op;       // result into the detector
-  logic [6:0] stage_valid;
+  logic [6:0] stage_valid;     // any operation
 
+  // stage_valid is its own shift register rather than the OR of the kinds, since it
+  // opens the stage gates. A load leaves the pipeline after stage 2.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_op <= 3'd0;
@@ -60,16 +62,16 @@ module dde_butterfly_engine (
       bank_op <= 7'd0;
       spectrum_op <= 7'd0;
       detect_op <= 7'd0;
+      stage_valid <= 7'd0;
     end else begin
       load_op <= {load_op[1:0], issue_load};
       chirp_op <= {chirp_op[1:0], issue_chirp};
       bank_op <= {bank_op[5:0], issue_chirp || (issue_butterfly && !issue_to_spectrum && !issue_to_detector)};
       spectrum_op <= {spectrum_op[5:0], issue_to_spectrum};
       detect_op <= {detect_op[5:0], issue_to_detector};
+      stage_valid <= {stage_valid[5:3], stage_valid[2] && !load_op[2], stage_valid[1:0], issue_valid};
     end
   end
-
-  assign stage_valid = {4'd0, load_op} | bank_op | spectrum_op | detect_op;
 
   // Results are written from stage 6 and overlap words from stage 2, so a read issued
   // now lands after every write still in those stages.
@@ -538,6 +540,7 @@ module dde_butterfly_engine (
   logic [3:0] bank_read;
   logic [3:0] bank_result_write;
   logic [3:0] bank_load_write;
+  logic [3:0] bank_write;      // a write at the pins in the next cycle
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     localparam logic PAIR = logic'(bank / 2);
@@ -548,7 +551,7 @@ module dde_butterfly_engine (
     logic [31:0] result_word;
     logic [31:0] load_word;
     logic        access;
-    logic        pin_clock;
+    logic        data_clock;
     logic        ce;
     logic        we;
     logic [7:0]  address;
@@ -571,36 +574,47 @@ module dde_butterfly_engine (
       assign load_word = s2_swap ? overlap_data[31:0] : overlap_data[63:32];
     end
 
-    dde_clock_gate u_pin_gate (
-      .clk     (clk),
-      .enable  (access),
-      .reset   (local_reset),
-      .scan_en (scan_en),
-      .gclk    (pin_clock)
-    );
-
+    // Pins
+    // The write flag is taken a cycle early from stage 5 and the load in stage 1.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ce <= 1'b0;
         we <= 1'b0;
+        bank_write[bank] <= 1'b0;
       end else begin
         ce <= access;
         we <= bank_result_write[bank] || bank_load_write[bank];
+        bank_write[bank] <= (bank_op[5] && s5_write_pair == PAIR && s5_write_mask[SIDE]) || (load_op[1] && !PAIR);
       end
     end
 
-    always_ff @(posedge pin_clock) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         address <= 8'd0;
-        write_data <= 32'd0;
       end else if (bank_load_write[bank]) begin
         address <= s2_address0;
-        write_data <= load_word;
       end else if (bank_result_write[bank]) begin
         address <= result_address;
-        write_data <= result_word;
-      end else begin
+      end else if (bank_read[bank]) begin
         address <= read_address;
+      end
+    end
+
+    dde_clock_gate u_data_gate (
+      .clk     (clk),
+      .enable  (bank_write[bank]),
+      .reset   (local_reset),
+      .scan_en (scan_en),
+      .gclk    (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      if (!rst_n) begin
+        write_data <= 32'd0;
+      end else if (bank_load_write[bank]) begin
+        write_data <= load_word;
+      end else begin
+        write_data <= result_word;
       end
     end
 
@@ -618,6 +632,7 @@ module dde_butterfly_engine (
         assert (!(bank_read[bank] && bank_result_write[bank]));
         assert (!(bank_read[bank] && bank_load_write[bank]));
         assert (!(bank_result_write[bank] && bank_load_write[bank]));
+        assert (bank_write[bank] == (bank_result_write[bank] || bank_load_write[bank]));
       end
     end
   end
@@ -626,7 +641,7 @@ module dde_butterfly_engine (
   logic spectrum_read;
   logic spectrum_write;
   logic spectrum_access;
-  logic spectrum_pin_clock;
+  logic spectrum_data_clock;
   logic spectrum_ce;
   logic spectrum_we;
   logic [7:0]  spectrum_address;
@@ -636,33 +651,35 @@ module dde_butterfly_engine (
   assign spectrum_write = spectrum_op[6];
   assign spectrum_access = spectrum_read || spectrum_write;
 
-  dde_clock_gate u_spectrum_pin_gate (
-    .clk     (clk),
-    .enable  (spectrum_access),
-    .reset   (local_reset),
-    .scan_en (scan_en),
-    .gclk    (spectrum_pin_clock)
-  );
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spectrum_ce <= 1'b0;
       spectrum_we <= 1'b0;
+      spectrum_address <= 8'd0;
     end else begin
       spectrum_ce <= spectrum_access;
       spectrum_we <= spectrum_write;
+      if (spectrum_write) begin
+        spectrum_address <= s6_address0;
+      end else if (spectrum_read) begin
+        spectrum_address <= issue_spectrum_address;
+      end
     end
   end
 
-  always_ff @(posedge spectrum_pin_clock) begin
+  dde_clock_gate u_spectrum_data_gate (
+    .clk     (clk),
+    .enable  (spectrum_write),
+    .reset   (local_reset),
+    .scan_en (scan_en),
+    .gclk    (spectrum_data_clock)
+  );
+
+  always_ff @(posedge spectrum_data_clock) begin
     if (!rst_n) begin
-      spectrum_address <= 8'd0;
       spectrum_write_data <= 64'd0;
-    end else if (spectrum_write) begin
-      spectrum_address <= s6_address0;
-      spectrum_write_data <= {s6_y1, s6_y0};
     end else begin
-      spectrum_address <= issue_spectrum_address;
+      spectrum_write_data <= {s6_y1, s6_y0};
     end
   end
 

@@ -5,9 +5,10 @@ module dde_chirp_store (
   input  logic        scan_en,
 
   // REFILL
-  input  logic        refill_valid,
+  input  logic        refill_even,       // coefficient of an even index
+  input  logic        refill_odd,        // coefficient of an odd index
   input  logic [1:0]  refill_bank,
-  input  logic [8:0]  refill_index,
+  input  logic [7:0]  refill_address,    // index bits 8:1
   input  logic [31:0] refill_data,
   output logic [3:0]  full,
 
@@ -26,17 +27,12 @@ module dde_chirp_store (
   // PAIRING
   // An even coefficient waits here for the odd one that follows it, and the pair is
   // written as one word.
-  logic        even_write;
-  logic        odd_write;
   logic        even_clock;
   logic [31:0] even_data;
 
-  assign even_write = refill_valid && !refill_index[0];
-  assign odd_write = refill_valid && refill_index[0];
-
   dde_clock_gate u_even_gate (
     .clk     (clk),
-    .enable  (even_write),
+    .enable  (refill_even),
     .reset   (local_reset),
     .scan_en (scan_en),
     .gclk    (even_clock)
@@ -56,7 +52,7 @@ module dde_chirp_store (
 
   dde_clock_gate u_data_gate (
     .clk     (clk),
-    .enable  (odd_write),
+    .enable  (refill_odd),
     .reset   (local_reset),
     .scan_en (scan_en),
     .gclk    (data_clock)
@@ -93,7 +89,6 @@ module dde_chirp_store (
     logic        read_enable;
     logic        write_request;
     logic        access;
-    logic        pin_clock;
     logic        read_clock;
     logic        ce;
     logic        we;
@@ -102,7 +97,7 @@ module dde_chirp_store (
     logic [63:0] data;
 
     assign read_request = read_valid && read_bank == bank;
-    assign write_request = odd_write && refill_bank == bank;
+    assign write_request = refill_odd && refill_bank == bank;
     assign access = read_request || write_request;
 
     // Word count and full flag
@@ -121,33 +116,21 @@ module dde_chirp_store (
     end
 
     // Pins
-    dde_clock_gate u_pin_gate (
-      .clk     (clk),
-      .enable  (access),
-      .reset   (local_reset),
-      .scan_en (scan_en),
-      .gclk    (pin_clock)
-    );
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ce <= 1'b0;
         we <= 1'b0;
         read_pending[bank] <= 1'b0;
+        address <= 8'd0;
       end else begin
         ce <= access;
         we <= write_request;
         read_pending[bank] <= ce && !we;
-      end
-    end
-
-    always_ff @(posedge pin_clock) begin
-      if (!rst_n) begin
-        address <= 8'd0;
-      end else if (write_request) begin
-        address <= refill_index[8:1];
-      end else begin
-        address <= read_address;
+        if (write_request) begin
+          address <= refill_address;
+        end else if (read_request) begin
+          address <= read_address;
+        end
       end
     end
 

@@ -35,7 +35,7 @@ module dde_overlap_buffer (
 
   // RAM PINS
   logic        access;
-  logic        pin_clock;
+  logic        data_clock;
   logic        ce;
   logic        we;
   logic [7:0]  address;
@@ -43,33 +43,35 @@ module dde_overlap_buffer (
 
   assign access = write_valid || load_read;
 
-  dde_clock_gate u_pin_gate (
-    .clk     (clk),
-    .enable  (access),
-    .reset   (local_reset),
-    .scan_en (scan_en),
-    .gclk    (pin_clock)
-  );
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ce <= 1'b0;
       we <= 1'b0;
+      address <= 8'd0;
     end else begin
       ce <= access;
       we <= write_valid;
+      if (write_valid) begin
+        address <= write_index;
+      end else if (load_read) begin
+        address <= load_address;
+      end
     end
   end
 
-  always_ff @(posedge pin_clock) begin
+  dde_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (write_valid),
+    .reset   (local_reset),
+    .scan_en (scan_en),
+    .gclk    (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
     if (!rst_n) begin
-      address <= 8'd0;
       pin_data <= 64'd0;
-    end else if (write_valid) begin
-      address <= write_index;
-      pin_data <= write_data;
     end else begin
-      address <= load_address;
+      pin_data <= write_data;
     end
   end
 

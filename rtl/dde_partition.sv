@@ -48,9 +48,10 @@ module dde_partition (
   logic [7:0]  smp_index_q;
   logic [63:0] smp_data_q;
   logic        smp_commit_q;
-  logic        chirp_valid_q;
+  logic        chirp_even_q;
+  logic        chirp_odd_q;
   logic [1:0]  chirp_bank_q;
-  logic [8:0]  chirp_index_q;
+  logic [7:0]  chirp_address_q;
   logic [31:0] chirp_data_q;
   logic        frame_start_q;
   logic [3:0]  frame_release_q;
@@ -62,9 +63,10 @@ module dde_partition (
       smp_index_q <= 8'd0;
       smp_data_q <= 64'd0;
       smp_commit_q <= 1'b0;
-      chirp_valid_q <= 1'b0;
+      chirp_even_q <= 1'b0;
+      chirp_odd_q <= 1'b0;
       chirp_bank_q <= 2'd0;
-      chirp_index_q <= 9'd0;
+      chirp_address_q <= 8'd0;
       chirp_data_q <= 32'd0;
       frame_start_q <= 1'b0;
       frame_release_q <= 4'd0;
@@ -74,9 +76,12 @@ module dde_partition (
       smp_index_q <= smp_index;
       smp_data_q <= smp_data;
       smp_commit_q <= smp_commit;
-      chirp_valid_q <= chirp_valid;
+      // The valid is split by index parity at the edge, so that the chirp store's
+      // pairing gates open straight from a flop.
+      chirp_even_q <= chirp_valid && !chirp_index[0];
+      chirp_odd_q <= chirp_valid && chirp_index[0];
       chirp_bank_q <= chirp_bank;
-      chirp_index_q <= chirp_index;
+      chirp_address_q <= chirp_index[8:1];
       chirp_data_q <= chirp_data;
       frame_start_q <= frame_start;
       frame_release_q <= frame_release;
@@ -168,19 +173,20 @@ module dde_partition (
   logic [63:0] chirp_word;
 
   dde_chirp_store u_chirp_store (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .refill_valid (chirp_valid_q),
-    .refill_bank  (chirp_bank_q),
-    .refill_index (chirp_index_q),
-    .refill_data  (chirp_data_q),
-    .full         (full),
-    .read_valid   (issue_chirp),
-    .read_bank    (issue_block),
-    .read_address (issue_chirp_address),
-    .pass_done    (chirp_done),
-    .read_data    (chirp_word)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .refill_even    (chirp_even_q),
+    .refill_odd     (chirp_odd_q),
+    .refill_bank    (chirp_bank_q),
+    .refill_address (chirp_address_q),
+    .refill_data    (chirp_data_q),
+    .full           (full),
+    .read_valid     (issue_chirp),
+    .read_bank      (issue_block),
+    .read_address   (issue_chirp_address),
+    .pass_done      (chirp_done),
+    .read_data      (chirp_word)
   );
 
   // BUTTERFLY ENGINE

@@ -82,9 +82,12 @@ module dde_sequencer (
   end
 
   // FRAME STATE
+  // issue_valid is kept as a register of its own beside the state, because it opens the
+  // engine's first clock gate and must come straight from a flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
+      issue_valid <= 1'b0;
       pass_kind <= PASS_LOAD;
       pass_number <= 4'd0;
       block <= 2'd0;
@@ -94,6 +97,7 @@ module dde_sequencer (
         STATE_IDLE: begin
           if (frame_start) begin
             state <= STATE_ISSUE;
+            issue_valid <= 1'b1;
             pass_kind <= PASS_LOAD;
             pass_number <= 4'd0;
             block <= 2'd0;
@@ -104,6 +108,7 @@ module dde_sequencer (
         STATE_WAIT: begin
           if (ready_to_issue) begin
             state <= STATE_ISSUE;
+            issue_valid <= 1'b1;
           end
         end
 
@@ -113,6 +118,7 @@ module dde_sequencer (
           end else begin
             count <= 9'd0;
             state <= STATE_WAIT;
+            issue_valid <= 1'b0;
             case (pass_kind)
               PASS_LOAD: begin
                 pass_kind <= PASS_FORWARD;
@@ -196,7 +202,6 @@ module dde_sequencer (
   assign lower_parity = ^lower_index;
 
   // ISSUE
-  assign issue_valid = state == STATE_ISSUE;
   assign issue_load = issue_valid && pass_kind == PASS_LOAD;
   assign issue_chirp = issue_valid && pass_kind == PASS_CHIRP;
   assign issue_butterfly = issue_valid && (pass_kind == PASS_FORWARD || pass_kind == PASS_INVERSE);
