@@ -1,0 +1,123 @@
+NAME ?= dde_partition
+LEVELS := dde_partition sprat_dde
+BUILD := build/$(NAME)
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+SIGNOFF_CORES := 8
+export TMPDIR ?= /tmp
+export FLOW_DESIGN := $(NAME)
+
+STAGE := python3 scripts/flow_stage.py
+OPENROAD := openroad -no_splash -exit
+RTL = $(shell python3 scripts/flow_design.py $(NAME) files)
+# A stage is redone when its own section of the level's settings changes.
+SETTINGS = flow/kit.tcl flow/$(NAME)/settings.tcl\#CONSTRAINTS flow/$(NAME)/settings.tcl\#SYNTHESIS $(if $(filter-out SYNTHESIS,$(1)),flow/$(NAME)/settings.tcl\#$(1))
+SDC := $(wildcard constraints/$(NAME).*.sdc)
+ABSTRACT := build/dde_partition/abstract
+ABSTRACT_VIEWS := $(ABSTRACT)/dde_partition.lef $(ABSTRACT)/dde_partition_SS.lib $(ABSTRACT)/dde_partition_TT.lib $(ABSTRACT)/dde_partition_FF.lib
+LEVEL_INPUTS := $(if $(filter sprat_dde,$(NAME)),$(ABSTRACT_VIEWS))
+# The stage scripts stop on an unmatched SDC name, an unconstrained endpoint, an illegal
+# macro or an unconnected supply. An error that a tool only prints stops a stage too.
+CHECKED := --fail-on '^\[ERROR'
+
+.PHONY: all vectors bench kit synth floorplan pdn place level-views abstract landings bumps early check-floorplan check-floorplan-fails ci signoff
+
+all: place
+
+# VERIFICATION
+vectors:
+	python3 model/gen_vectors.py
+
+bench:
+	signoff run signoff/dde_partition.toml -j $(SIGNOFF_CORES) --only lock,design,bench
+	signoff run signoff/sprat_dde.toml -j $(SIGNOFF_CORES) --only lock,design,bench
+
+# KIT
+# Liberty is unpacked once into run-time copies, since Yosys reads no compressed files.
+kit: build/kit/unpacked
+
+build/kit/unpacked:
+	mkdir -p build/kit
+	for lib in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_nldm_2*.lib*; do \
+	  case $$lib in *.gz) gunzip -c $$lib > build/kit/$$(basename $$lib .gz) ;; *) cp $$lib build/kit/ ;; esac ; \
+	done
+	touch $@
+
+# FLOW
+synth: kit
+	FLOW_RTL="$(RTL)" $(STAGE) --stamp $(BUILD)/1_synth.stamp --log $(BUILD)/logs/1_synth.log \
+	  --inputs $(RTL) flow/synth.tcl $(call SETTINGS,SYNTHESIS) --outputs $(BUILD)/1_synth.v \
+	  -- yosys -c flow/synth.tcl
+
+floorplan: synth $(if $(LEVEL_INPUTS),level-views)
+	$(STAGE) --stamp $(BUILD)/2_floorplan.stamp --log $(BUILD)/logs/2_floorplan.log $(CHECKED) \
+	  --inputs $(BUILD)/1_synth.v flow/load.tcl flow/scan_swap.tcl flow/$(NAME)/floorplan.tcl $(call SETTINGS,FLOORPLAN) $(SDC) $(LEVEL_INPUTS) \
+	  --outputs $(BUILD)/2_floorplan.odb \
+	  -- $(OPENROAD) flow/$(NAME)/floorplan.tcl
+
+pdn: floorplan
+	$(STAGE) --stamp $(BUILD)/3_pdn.stamp --log $(BUILD)/logs/3_pdn.log $(CHECKED) \
+	  --inputs $(BUILD)/2_floorplan.odb flow/load.tcl flow/$(NAME)/pdn.tcl $(call SETTINGS,PDN) $(LEVEL_INPUTS) \
+	  --outputs $(BUILD)/3_pdn.odb \
+	  -- $(OPENROAD) flow/$(NAME)/pdn.tcl
+
+place: pdn
+	$(STAGE) --stamp $(BUILD)/4_place.stamp --log $(BUILD)/logs/4_place.log $(CHECKED) \
+	  --inputs $(BUILD)/3_pdn.odb flow/load.tcl flow/scan_stitch.tcl flow/place.tcl $(call SETTINGS,PLACEMENT) $(SDC) $(LEVEL_INPUTS) \
+	  --outputs $(BUILD)/4_place.odb $(BUILD)/reports/4_place_timing.txt \
+	  -- $(OPENROAD) flow/place.tcl
+
+# The top places the partition's abstract, written from its placed database.
+level-views:
+	$(MAKE) abstract NAME=dde_partition
+
+abstract: place
+	$(STAGE) --stamp $(ABSTRACT)/abstract.stamp --log $(BUILD)/logs/5_abstract.log \
+	  --inputs $(BUILD)/4_place.odb flow/load.tcl flow/abstract.tcl $(call SETTINGS,ABSTRACT) $(SDC) \
+	  --outputs $(ABSTRACT_VIEWS) \
+	  -- sh -c 'for corner in SS TT FF; do FLOW_CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done'
+
+# The partition's IR feed points sit where the top's M7 straps land on its M6 straps.
+# They follow the abstract, so they are written again whenever its outline changes.
+landings: abstract
+	python3 scripts/flow_landings.py $(ABSTRACT)/dde_partition.lef signoff/dde_partition.landings.toml
+
+# The top's IR feed points are the bump pads that its power grid stage drew.
+bumps:
+	$(MAKE) pdn NAME=sprat_dde
+	python3 scripts/flow_bumps.py build/sprat_dde/reports/3_pdn_bumps.txt signoff/sprat_dde.bumps.toml
+
+# CHECKS
+# The top is judged on its netlist unless a placed database is named.
+EARLY_TOP ?= build/sprat_dde/1_synth.v
+
+early:
+	signoff run signoff/dde_partition.toml -j $(SIGNOFF_CORES) --early build/dde_partition/4_place.odb
+	signoff run signoff/sprat_dde.toml -j $(SIGNOFF_CORES) --early $(EARLY_TOP)
+
+check-floorplan:
+	python3 scripts/check_floorplan.py $(NAME)
+
+# The check must fail on a copy of the placed database with a macro turned and a pin moved.
+check-floorplan-fails:
+	python3 scripts/check_floorplan.py --expect-failure $(NAME)
+
+# Every step runs, and the last line counts them, so that one failure hides no other.
+CI_STEPS := vectors bench synth,dde_partition floorplan,dde_partition pdn,dde_partition place,dde_partition \
+  abstract,dde_partition synth,sprat_dde early check-floorplan check-floorplan-fails
+
+ci:
+	@passed=0; failed=0; started=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  target=$${step%%,*}; level=$${step#*,}; \
+	  if [ "$$level" = "$$step" ]; then level=$(NAME); fi; \
+	  echo "== $$target $$level"; \
+	  if $(MAKE) --no-print-directory $$target NAME=$$level; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== failed: $$target $$level"; fi; \
+	done; \
+	echo "ci steps took $$(( $$(date +%s) - started )) s"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff:
+	@echo "make signoff runs after routing, clock tree and the hand-off views are in place" && false
+include flow/backend.mk

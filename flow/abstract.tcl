@@ -1,0 +1,16 @@
+source flow/load.tcl
+open_checkpoint $build/4_place.odb
+file mkdir $build/abstract
+
+# TIMING VIEW
+# One corner a session, and no driving cell on the ports, so that each view keeps its own
+# clock-to-output and no arc carries the driver's delay.
+set ::views_without_driver 1
+read_constraints $abstract_sdc
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner -cell_name $design $build/abstract/${design}_$corner.lib
+
+# PHYSICAL VIEW
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
+}

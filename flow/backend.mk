@@ -1,0 +1,66 @@
+# BACK END
+# Clock tree, routing, fill, GDS, hand-off views and sign-off of the partition. Each
+# stage also times its database at SS and FF, one corner a session, in both modes.
+VIEWS := $(BUILD)/views
+CLOCK_TREE_SETTINGS := 'flow/$(NAME)/settings.tcl\#CLOCK TREE'
+ROUTING_SETTINGS := 'flow/$(NAME)/settings.tcl\#ROUTING'
+FINAL_SETTINGS := 'flow/$(NAME)/settings.tcl\#FINAL'
+KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef
+KIT_GDS := $(foreach tag,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+PYTHON_EXE ?= python3
+
+.PHONY: cts route final views check-clock-tree check-clock-tree-fails signoff-partition
+
+# One stamped job a stage: SS and FF side by side, func then shift.
+define stage_reports
+	$(STAGE) --stamp $(BUILD)/$(1)_reports.stamp --log $(BUILD)/logs/$(1)_reports.log \
+	  --inputs $(BUILD)/$(1).odb flow/load.tcl flow/report.tcl $(CLOCK_TREE_SETTINGS) $(SDC) \
+	  --outputs $(foreach mode,func shift,$(foreach corner,SS FF,$(BUILD)/reports/$(1)_$(mode)_$(corner).txt)) \
+	  -- sh -c 'for mode in func shift; do \
+	    for corner in SS FF; do FLOW_STAGE=$(1) FLOW_MODE=$$mode FLOW_CORNER=$$corner $(OPENROAD) flow/report.tcl & done; \
+	    wait; done'
+endef
+
+cts: place
+	$(STAGE) --stamp $(BUILD)/5_cts.stamp --log $(BUILD)/logs/5_cts.log $(CHECKED) \
+	  --inputs $(BUILD)/4_place.odb flow/corners.tcl flow/cts.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(SDC) \
+	  --outputs $(BUILD)/5_cts.odb \
+	  -- $(OPENROAD) flow/cts.tcl
+	$(call stage_reports,5_cts)
+
+route: cts
+	$(STAGE) --stamp $(BUILD)/6_route.stamp --log $(BUILD)/logs/6_route.log $(CHECKED) \
+	  --inputs $(BUILD)/5_cts.odb flow/corners.tcl flow/route.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(ROUTING_SETTINGS) $(SDC) \
+	  --outputs $(BUILD)/6_route.odb \
+	  -- $(OPENROAD) flow/route.tcl
+	$(call stage_reports,6_route)
+
+# The GDS is streamed from the final database's DEF. fakeram has no layout in the kit,
+# so its cells stay empty and are read as black boxes.
+final: route
+	$(STAGE) --stamp $(BUILD)/6_final.stamp --log $(BUILD)/logs/6_final.log $(CHECKED) \
+	  --inputs $(BUILD)/6_route.odb flow/load.tcl flow/final.tcl scripts/flow_gds.py $(FINAL_SETTINGS) \
+	  --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds \
+	  -- sh -c '$(OPENROAD) flow/final.tcl && \
+	    $(PYTHON_EXE) scripts/flow_gds.py $(BUILD)/6_final.def $(NAME) $(BUILD)/6_final.gds \
+	      --lyt $(KLAYOUT_TECH) --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty "fakeram.*"'
+	$(call stage_reports,6_final)
+
+views: final
+	$(STAGE) --stamp $(VIEWS)/views.stamp --log $(BUILD)/logs/7_views.log $(CHECKED) \
+	  --inputs $(BUILD)/6_final.odb flow/load.tcl flow/views.tcl $(call SETTINGS,ABSTRACT) $(SDC) \
+	  --outputs $(VIEWS)/$(NAME).lef $(VIEWS)/$(NAME).v $(foreach corner,SS TT FF,$(VIEWS)/$(NAME)_$(corner).lib) \
+	  -- sh -c 'for corner in SS TT FF; do FLOW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
+
+check-clock-tree: final
+	python3 scripts/check_clock_tree.py $(foreach mode,func shift,$(foreach corner,SS FF,$(BUILD)/reports/6_final_$(mode)_$(corner).clock.tsv))
+
+# The check must fail on a file that holds no register.
+check-clock-tree-fails:
+	printf 'pin\tkind\tearly_ps\tlate_ps\n' > $(BUILD)/reports/empty.clock.tsv
+	! python3 scripts/check_clock_tree.py $(BUILD)/reports/empty.clock.tsv
+
+signoff-partition: views
+	signoff run signoff/dde_partition.toml -j $(SIGNOFF_CORES) --out build/sig_partition_full

@@ -1,0 +1,199 @@
+source flow/corners.tcl
+open_checkpoint $build/4_place.odb
+read_constraints $sdc_func
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layer $clock_rc_layer
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, whose arrival drifts
+# from the registers'. Their clock pins are taken off before the tree and hung on the
+# nearest register leaf after it.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_pins $pin
+    $pin disconnect
+  }
+}
+
+# TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -balance_levels -apply_ndr none
+
+# SRAM LEAVES
+# Only leaves of the free-running tree qualify: an SRAM must never hang behind a gate.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc free_running {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops > 0 && [free_running $net]} {
+    lappend leaves [list $net {*}[$driver getLocation]]
+  }
+}
+if {![llength $leaves]} {
+  error "the tree has no free-running leaf that drives registers"
+}
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the tree
+# sram_clock_lift levels above the nearest leaf. The SRAM then clocks a little ahead of
+# the registers, which spares hold buffers on its inputs (50 ps of hold in its view) and
+# gives its read path the time.
+set handle [open $build/reports/5_cts_sram_leaves.txt w]
+set index 0
+foreach pin $sram_pins {
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $d < $distance} {
+      set best $net
+      set distance $d
+    }
+  }
+  set leaf_buffer [driver_of $best]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  for {set level 1} {$level < $sram_clock_lift} {incr level} {
+    set above [driver_of $parent]
+    if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
+      break
+    }
+    set parent [[$above findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set macro_top [[[$pin getInst] getBBox] yMax]
+  $buffer setLocation [expr {int($x)}] [expr {$macro_top + int($macro_halo * 1000) + 540}]
+  $buffer setPlacementStatus PLACED
+  puts $handle [format "%s %s %s %.1f" [[$pin getInst] getName] [$parent getName] [$best getName] [expr {$distance / 1000.0}]]
+  incr index
+}
+close $handle
+detailed_placement
+global_connect
+
+# GATED BRANCHES
+# The tree builder balances each gate's branch on its own, and those registers came out
+# about 25 ps ahead of the free-running ones, which hold the port registers. A gate whose
+# registers are early by more than gate_balance_step gets a buffer ahead of its clock
+# pin, for up to three rounds. The late arrival stands for the slow corner here, since
+# an early one would come from the fast corner in this session.
+proc gate_of {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set_propagated_clock [all_clocks]
+set handle [open $build/reports/5_cts_gate_balance.txt w]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set gate [gate_of [[sta::sta_to_db_pin $pin] getNet]]
+    set time [get_property $pin arrival_max_rise]
+    dict lappend groups $gate $time
+  }
+  set free [dict get $groups ""]
+  set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set moved 0
+  dict for {gate times} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $handle [format "round %d %-50s %4d %6.1f ps %+6.1f" $round [expr {$gate eq "" ? "free-running" : $gate}] [llength $times] $mean [expr {$mean - $target}]]
+    if {$gate ne "" && $target - $mean > $gate_balance_step} {
+      insert_buffer -buffer_cell $gate_balance_buffer -load_pins [get_pins $gate/CLK] \
+        -buffer_name gate_delay_${round}_$moved -net_name gate_delay_net_${round}_$moved
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+}
+close $handle
+detailed_placement
+unset_propagated_clock [all_clocks]
+
+# CONSTRAINTS AFTER THE TREE
+# The SDC is read again so that the port delays count from the registers' mean arrival.
+# The scan enable is then freed, so that shift paths are repaired for hold as well.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $sdc_func
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_skew > $build/reports/5_cts_skew_before_repair.txt
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set timing $build/reports/5_cts_timing.txt
+report_worst_slack -max > $timing
+report_worst_slack -min >> $timing
+report_tns -max >> $timing
+report_tns -min >> $timing
+report_clock_skew >> $timing
+report_checks -path_delay max -format full_clock -fields {slew cap fanout} -digits 1 >> $timing
+report_checks -path_delay min -format full_clock -fields {slew cap fanout} -digits 1 >> $timing
+report_design_area >> $timing
+
+write_db $build/5_cts.odb

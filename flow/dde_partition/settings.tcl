@@ -1,0 +1,101 @@
+# CONSTRAINTS
+set sdc_func constraints/dde_partition.func.sdc
+
+# SYNTHESIS
+set cell_flavours {LVT RVT SLVT}
+set synthesis_flavours {LVT RVT}
+set sram_macros {fakeram_256x64 fakeram7_256x32}
+set synthesis_blackboxes {}
+set block_lefs {}
+set block_libs {}
+set clock_period 1000
+
+# FLOORPLAN
+# The width is fixed by the top: two partitions and a 6.048 um channel make 216 um, a
+# whole number of 10.8 um M7 strap periods, and the die keeps its 1.6:1 shape with the
+# 84 um SRAMs in the spine. The height follows the netlist so that cells, taps and
+# macros fill 52% of the core once placed, with placement_growth for the buffers and
+# resizing that placement adds.
+set die_width 209.952
+set core_margin_x 1.08
+set core_margin_y 0.54
+set target_utilization 0.52
+set placement_growth 1.00
+set row_height 0.27
+
+# Macros along the south edge, west to east, in facing pairs (MY then R0) that share a
+# pin channel. The overlap RAM sits under the smp_ pins and the chirp RAMs under the
+# chirp_ pins. The transform banks take the middle of the row, under the butterfly
+# engine, which reads two of them and writes two every cycle, and the spectrum RAM
+# closes the row.
+set macro_row {
+  overlap   {u_overlap_buffer\.u_ram\.}
+  chirp0    {u_chirp_store\.g_bank\[0\]\.}
+  chirp1    {u_chirp_store\.g_bank\[1\]\.}
+  chirp2    {u_chirp_store\.g_bank\[2\]\.}
+  chirp3    {u_chirp_store\.g_bank\[3\]\.}
+  bank0     {u_butterfly_engine\.g_bank\[0\]\.}
+  bank1     {u_butterfly_engine\.g_bank\[1\]\.}
+  bank2     {u_butterfly_engine\.g_bank\[2\]\.}
+  bank3     {u_butterfly_engine\.g_bank\[3\]\.}
+  spectrum  {u_butterfly_engine\.u_spectrum_ram\.}
+}
+set macro_y 0.576
+set pin_channel 9.72
+set macro_halo 2.0
+
+# Pins on M5 along the north edge, as spans in fractions of the die width.
+set pin_layer M5
+set pin_spans {
+  smp_     0.02 0.20
+  chirp_   0.23 0.48
+  clk      0.505 0.505
+  rst_n    0.52 0.52
+  pwr_     0.55 0.74
+  frame_   0.76 0.80
+  cfg_     0.82 0.85
+  scan_    0.87 0.97
+}
+
+# PDN
+# Each net has straps on M5 and M6 every 5.4 um. The top's M7 straps land on the M6
+# straps at x = 2.7 + 10.8k um (VDD) and 8.1 + 10.8k um (VSS) in partition coordinates.
+set strap_pitch 5.4
+set landing_pitch 10.8
+set landing_offset_vdd 2.7
+set landing_offset_vss 8.1
+
+# PLACEMENT
+set place_density 0.62
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+
+# Chains by clock root, each at most 700 flops, stitched through bands of 5.4 um.
+set scan_chains {clk {0 1 2 3 4 5 6 7}}
+set scan_band 5.4
+
+# ABSTRACT
+set abstract_sdc constraints/dde_partition.func.sdc
+
+# CLOCK TREE
+# The tree is timed with M5 wire (19 ohm/um) in place of the platform's 51 ohm/um
+# average, and built from LVT buffers with a BUFx12f root.
+set clock_rc_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set sram_clock_lift 1
+set gate_balance_step 10
+set gate_balance_buffer BUFx2_ASAP7_75t_L
+set setup_margin 20
+set hold_margin 10
+
+# ROUTING
+set route_signal_layers {M2 M6}
+set route_adjustment 0.2
+set route_setup_margin 10
+set route_hold_margin 8
+
+# FINAL
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,91 @@
+# CONSTRAINTS
+set sdc_func constraints/sprat_dde.func.sdc
+
+# SYNTHESIS
+# The partition is hardened on its own and stands here as its abstract. Its SRAMs are
+# read too, since the front end resolves every module it is given.
+set cell_flavours {LVT RVT SLVT}
+set synthesis_flavours {LVT RVT}
+set sram_macros {fakeram7_256x256 fakeram_256x64 fakeram7_256x32}
+set synthesis_blackboxes {dde_partition}
+set block_lefs {build/dde_partition/abstract/dde_partition.lef}
+set block_libs {build/dde_partition/abstract/dde_partition_@.lib}
+set clock_period 1000
+
+# FLOORPLAN
+# Partitions in the corners, south R0 and north MX, with their pins facing the spine.
+# The channel between west and east partitions makes one partition and one channel a
+# whole number of M7 strap periods, so every copy meets the same landings.
+set aspect_ratio 1.6
+set row_height 0.27
+set landing_pitch 10.8
+set widest_channel 12.0
+set partitions {
+  u_partition_0 south west
+  u_partition_1 north west
+  u_partition_2 south east
+  u_partition_3 north east
+}
+
+# Collect RAMs west and tree RAMs east, as three facing pairs (MY then R0) with the
+# tree datapath, read registers and macro hold buffers in the 25 um channels. The west
+# units keep the spine's first 146 um.
+set macro_row {
+  collect0  {u_dedisperser\.g_collect\[0\]\.}
+  collect1  {u_dedisperser\.g_collect\[1\]\.}
+  collect2  {u_dedisperser\.g_collect\[2\]\.}
+  collect3  {u_dedisperser\.g_collect\[3\]\.}
+  tree0     {u_dedisperser\.g_tree\[0\]\.}
+  tree1     {u_dedisperser\.g_tree\[1\]\.}
+}
+set macro_x 146.016
+set pin_channel 25.008
+set macro_halo 2.0
+
+# The third of the M7 tracks kept for the chip's beam distribution: a 1.8 um blockage
+# centred on every 5.4 um, halfway between the M7 straps.
+set m7_reserved_width 1.8
+set m7_reserved_pitch 5.4
+
+# Pins on M4, as spans in fractions of the spine height from its south end.
+set pin_layer M4
+set west_pins {
+  s_axis_    0.04 0.42
+  clk        0.45 0.45
+  rst_n      0.47 0.47
+  reg_clk    0.49 0.49
+  reg_rst_n  0.51 0.51
+  reg_       0.54 0.84
+  scan_      0.87 0.98
+}
+set east_pins {
+  m_axis_    0.10 0.55
+  scan_out   0.62 0.95
+}
+
+# PDN
+# Spine cells get M1/M2 rails and M5/M6 straps as in the partitions. M7 straps run over
+# the whole die at the partitions' landings (VDD at 2.7 + 10.8k um, VSS at 8.1 + 10.8k
+# um), M8 straps cross them, and M9 is only the bump pads: a 50 um VDD/VSS checkerboard,
+# each bump on a 16 um pad of six 1.6 um M9 straps of its own net.
+set strap_pitch 5.4
+set m7_width 0.544
+set landing_pitch 10.8
+set landing_offset_vdd 2.7
+set m8_width 1.6
+set m8_pitch 10.8
+set m8_offset_vdd 2.7
+set bump_pitch 50.0
+set pad_size 16.0
+set pad_straps 6
+set m9_width 1.6
+
+# PLACEMENT
+set place_density 0.60
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# Chains by clock root, each at most 700 flops, stitched through bands of 5.4 um. The
+# partitions' chains 0 to 31 pass through the partitions.
+set scan_chains {clk {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46} reg_clk {47}}
+set scan_band 5.4
