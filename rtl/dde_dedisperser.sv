@@ -33,6 +33,7 @@ module dde_dedisperser #(
   output logic             m_axis_tuser
 );
 
+  logic [8:0]        unit_rst_n;          // collector, collect RAMs 0 to 3, tree RAMs A and B, tree, output
   logic [3:0]        block_ready;
   logic [3:0]        block_user;
   logic [3:0][2:0]   block_position;
@@ -44,8 +45,6 @@ module dde_dedisperser #(
   logic              ram_write;
   logic [7:0]        ram_address;
   logic [255:0]      ram_data;
-  logic [1:0]        ram_keep;
-  logic              ram_zero;
   logic              collect_read;
   logic [7:0]        collect_address;
   logic [3:0][255:0] collect_data;
@@ -58,15 +57,27 @@ module dde_dedisperser #(
   logic [255:0]      tree_write_data;
   logic [1:0][255:0] tree_data;
   logic              beat_room;
+  logic [3:0]        beat_space;
   logic              beat_reserve;
+  logic              beat_next;
   logic              beat_valid;
-  logic [63:0]       beat_data;
+  logic [3:0][8:0]   beat_sums;
   logic              beat_last;
   logic              beat_user;
 
+  // RESET
+  // Every clock gate takes its local reset from a flop, so the whole dedisperser sees rst_n one cycle later.
+  // The stage carries the reset level itself, like the partition links, in one copy for each unit.
+  for (genvar u = 0; u < 9; u++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      unit_rst_n[u] <= rst_n;
+    end
+  end
+
   dde_collector u_collector (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_rst_n[0]),
     .scan_en        (scan_en),
     .pwr_valid      (pwr_valid),
     .pwr_data       (pwr_data),
@@ -91,24 +102,22 @@ module dde_dedisperser #(
     .ram_write      (ram_write),
     .ram_address    (ram_address),
     .ram_data       (ram_data),
-    .ram_keep       (ram_keep),
-    .ram_zero       (ram_zero)
+    .ram_read_data  (collect_data)
   );
 
   // COLLECT RAMS
   for (genvar k = 0; k < 4; k++) begin : g_collect
     dde_t_collect_ram u_ram (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (unit_rst_n[1 + k]),
       .scan_en         (scan_en),
+      .tree_owner      (~frame_release[k]),
       .tree_read       (collect_read && block_index == 2'(k)),
       .tree_address    (collect_address),
       .collect_request (ram_request[k]),
       .collect_write   (ram_write),
       .collect_address (ram_address),
       .collect_data    (ram_data),
-      .collect_keep    (ram_keep),
-      .collect_zero    (ram_zero),
       .read_data       (collect_data[k])
     );
   end
@@ -117,7 +126,7 @@ module dde_dedisperser #(
   for (genvar t = 0; t < 2; t++) begin : g_tree
     dde_t_tree_ram u_ram (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (unit_rst_n[5 + t]),
       .scan_en       (scan_en),
       .read          (tree_read && tree_read_ram == 1'(t)),
       .read_address  (tree_read_address),
@@ -132,7 +141,7 @@ module dde_dedisperser #(
     .TREE_LANES (TREE_LANES)
   ) u_tree (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (unit_rst_n[7]),
     .scan_en            (scan_en),
     .block_ready        (block_ready),
     .block_user         (block_user),
@@ -154,21 +163,29 @@ module dde_dedisperser #(
     .tree_write_data    (tree_write_data),
     .tree_data          (tree_data),
     .beat_room          (beat_room),
+    .beat_space         (beat_space),
     .beat_reserve       (beat_reserve),
+    .beat_next          (beat_next),
     .beat_valid         (beat_valid),
-    .beat_data          (beat_data),
+    .beat_sums          (beat_sums),
     .beat_last          (beat_last),
     .beat_user          (beat_user)
   );
 
-  dde_output u_output (
+  // A beat holds an output place for four cycles from its reservation, so four places keep the stream at full
+  // rate. At 8 lanes the last pass hands back its queue credit early only with room for three more beats.
+  dde_output #(
+    .DEPTH (TREE_LANES == 8 ? 6 : 4)
+  ) u_output (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n[8]),
     .scan_en       (scan_en),
     .beat_reserve  (beat_reserve),
     .beat_room     (beat_room),
+    .beat_space    (beat_space),
+    .beat_next     (beat_next),
     .beat_valid    (beat_valid),
-    .beat_data     (beat_data),
+    .beat_sums     (beat_sums),
     .beat_last     (beat_last),
     .beat_user     (beat_user),
     .m_axis_tdata  (m_axis_tdata),

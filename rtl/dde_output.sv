@@ -1,64 +1,61 @@
 // Output stage: AXI4-Stream master for the tree's sums.
-module dde_output (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+module dde_output #(
+  parameter int DEPTH = 4
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
 
   // TREE
-  input  logic        beat_reserve,       // a beat will arrive in the next cycle
-  output logic        beat_room,
-  input  logic        beat_valid,
-  input  logic [63:0] beat_data,
-  input  logic        beat_last,
-  input  logic        beat_user,
+  input  logic            beat_reserve,       // a beat will arrive two cycles later
+  output logic            beat_room,
+  output logic [3:0]      beat_space,         // free places, counting reservations
+  input  logic            beat_next,          // a beat arrives in the next cycle
+  input  logic            beat_valid,
+  input  logic [3:0][8:0] beat_sums,
+  input  logic            beat_last,
+  input  logic            beat_user,
 
   // STREAM
-  output logic [63:0] m_axis_tdata,
-  output logic        m_axis_tvalid,
-  input  logic        m_axis_tready,
-  output logic        m_axis_tlast,
-  output logic        m_axis_tuser
+  output logic [63:0]     m_axis_tdata,
+  output logic            m_axis_tvalid,
+  input  logic            m_axis_tready,
+  output logic            m_axis_tlast,
+  output logic            m_axis_tuser
 );
 
-  // A beat holds a place from its reservation until it leaves, three cycles at full rate.
-  localparam int DEPTH = 4;
-
-  logic [DEPTH-1:0][63:0] data;
-  logic [DEPTH-1:0]       last;
-  logic [DEPTH-1:0]       user;
-  logic [2:0]             count;
-  logic [2:0]             reserved;
-  logic                   take;
-  logic [DEPTH-1:0]       shift;
-  logic [DEPTH-1:0]       load;
-  logic [DEPTH-1:0]       entry_clock;
+  logic                        take;
+  logic [DEPTH-1:0]            write_select;     // one-hot
+  logic [DEPTH-1:0]            read_select;
+  logic [DEPTH-1:0]            load;
+  logic [DEPTH-1:0][3:0][8:0]  sums;
+  logic [35:0]                 head_sums;
+  logic [DEPTH-1:0]            last;
+  logic [DEPTH-1:0]            user;
+  logic [DEPTH-1:0]            entry_clock;
+  logic [3:0]                  count;
+  logic [3:0]                  reserved;
 
   assign take = m_axis_tvalid & m_axis_tready;
 
-  // QUEUE
-  // Entry 0 drives the port, and the queue moves down as beats leave. A new beat lands above the last one kept.
-  always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      shift[e] = take & ~(beat_valid & 3'(e + 1) == count);
-      load[e]  = take | (beat_valid & 3'(e) == count);
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_select <= DEPTH'(1);
+      read_select  <= DEPTH'(1);
+      load         <= '0;
+    end else begin
+      load <= write_select & {DEPTH{beat_next}};
+      if (beat_next)
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      if (take)
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
     end
   end
 
+  // ENTRIES
+  // Sums are stored at their nine significant bits and widened at the port.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic [63:0] above_data;
-    logic        above_last;
-    logic        above_user;
-
-    if (e < DEPTH - 1) begin : g_above
-      assign above_data = data[e + 1];
-      assign above_last = last[e + 1];
-      assign above_user = user[e + 1];
-    end else begin : g_top
-      assign above_data = beat_data;
-      assign above_last = beat_last;
-      assign above_user = beat_user;
-    end
-
     dde_clock_gate u_entry_gate (
       .clk     (clk),
       .enable  (load[e]),
@@ -67,12 +64,12 @@ module dde_output (
       .gclk    (entry_clock[e])
     );
 
-    logic [63:0] entry_data;
-    logic        entry_last;
-    logic        entry_user;
+    logic [3:0][8:0] entry_sums;
+    logic            entry_last;
+    logic            entry_user;
 
     always_ff @(posedge entry_clock[e]) begin
-      entry_data <= shift[e] ? above_data : beat_data;
+      entry_sums <= beat_sums;
     end
 
     always_ff @(posedge entry_clock[e]) begin
@@ -80,12 +77,12 @@ module dde_output (
         entry_last <= 1'b0;
         entry_user <= 1'b0;
       end else begin
-        entry_last <= shift[e] ? above_last : beat_last;
-        entry_user <= shift[e] ? above_user : beat_user;
+        entry_last <= beat_last;
+        entry_user <= beat_user;
       end
     end
 
-    assign data[e] = entry_data;
+    assign sums[e] = entry_sums;
     assign last[e] = entry_last;
     assign user[e] = entry_user;
   end
@@ -94,9 +91,9 @@ module dde_output (
     if (!rst_n)
       count <= '0;
     else if (beat_valid && !take)
-      count <= count + 3'd1;
+      count <= count + 4'd1;
     else if (take && !beat_valid)
-      count <= count - 3'd1;
+      count <= count - 4'd1;
   end
 
   // ROOM
@@ -104,22 +101,40 @@ module dde_output (
     if (!rst_n)
       reserved <= '0;
     else if (beat_reserve && !take)
-      reserved <= reserved + 3'd1;
+      reserved <= reserved + 4'd1;
     else if (take && !beat_reserve)
-      reserved <= reserved - 3'd1;
+      reserved <= reserved - 4'd1;
   end
 
-  assign beat_room = reserved < 3'(DEPTH);
+  assign beat_room  = reserved < 4'(DEPTH);
+  assign beat_space = 4'(DEPTH) - reserved;
 
-  assign m_axis_tdata  = data[0];
-  assign m_axis_tvalid = count != 3'd0;
-  assign m_axis_tlast  = last[0];
-  assign m_axis_tuser  = user[0];
+  // PORT
+  always_comb begin
+    head_sums    = '0;
+    m_axis_tlast = 1'b0;
+    m_axis_tuser = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_sums    = head_sums | (sums[e] & {36{read_select[e]}});
+      m_axis_tlast = m_axis_tlast | (last[e] & read_select[e]);
+      m_axis_tuser = m_axis_tuser | (user[e] & read_select[e]);
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      m_axis_tdata[16 * q +: 16] = {2'b00, head_sums[9 * q +: 9], 5'b00000};
+    end
+  end
+
+  assign m_axis_tvalid = count != 4'd0;
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n)
-      assert (!(beat_valid && count == 3'(DEPTH) && !take));
+    if (rst_n) begin
+      assert (beat_valid == (load != '0));
+      assert (!(beat_valid && count == 4'(DEPTH) && !take));
+    end
   end
 
 endmodule

@@ -4,8 +4,9 @@ module dde_t_shifter (
   input  logic              rst_n,
   input  logic              scan_en,
 
+  input  logic [5:0]        source_next,    // one-hot, a cycle ahead: collect RAMs 0 to 3, tree RAMs A and B
+  input  logic [4:3]        shift_next,     // coarse shift, a cycle ahead, zero for a direct word
   input  logic              load,           // a read word is in the read registers
-  input  logic [5:0]        source,         // one-hot: collect RAMs 0 to 3, tree RAMs A and B
   input  logic [5:0][255:0] read_data,
   input  logic              stream_b,       // word belongs to the second operand row
   input  logic              direct,         // pass the word through unshifted
@@ -14,29 +15,66 @@ module dde_t_shifter (
   output logic [32:0][7:0]  shifted         // valid the cycle after load
 );
 
-  logic [255:0]     selected;
-  logic [255:0]     new_word;
-  logic             new_b;
-  logic [2:0]       new_low;        // low half of the funnel: new word, previous B word, previous A word
-  logic [4:0]       new_shift;
-  logic             new_valid;
-  logic [255:0]     previous_a;
-  logic [255:0]     previous_b;
-  logic [63:0][7:0] funnel;
-  logic [47:0][7:0] by_sixteen;
-  logic [39:0][7:0] by_eight;
-  logic [35:0][7:0] by_four;
-  logic [33:0][7:0] by_two;
+  logic [47:0]      source;         // bit 6c + i: copy c of source i covers bits 32c to 32c + 31
+  logic [7:0]       rotate_16;      // copy c covers word bytes 4c to 4c + 3
+  logic [7:0]       rotate_8;
+  logic [7:0]       rotate_4;
+  logic [7:0]       rotate_2;
+  logic [7:0]       rotate_1;
+  logic [31:0]      low_byte;       // byte j comes from the low word
+  logic [7:0]       low_direct;
+  logic [7:0]       low_a;
+  logic [7:0]       low_b;
+  logic [255:0]     source_mask;
+  logic [31:0][7:0] selected;
+  logic [31:0][7:0] by_sixteen;
+  logic [31:0][7:0] by_eight;
+  logic [31:0][7:0] new_word;
+  logic [31:0][7:0] by_four;
+  logic [31:0][7:0] by_two;
+  logic [31:0][7:0] rotated;
+  logic [31:0][7:0] low;
+  logic             save_a;
+  logic             save_b;
+  logic [31:0][7:0] previous_a;
+  logic [31:0][7:0] previous_b;
   logic             word_clock;
   logic             clock_a;
   logic             clock_b;
 
-  // READ SELECT
+  // The shift of a job is the same for both of its words and for the word before them, so every word is
+  // rotated by it as it arrives and the funnel only picks, byte by byte, between the previous rotated word
+  // and the new one. Bytes that a shift of s would take from offset j + s < 32 come from the previous word.
+  // The rotation by 16 and 8 is done before the word register and the rest after it, to share the depth.
+
+  // READ SELECT AND COARSE ROTATION
   // The read registers sit beside their RAMs along the spine, so the selected word is registered here.
+  // Each select drives some 300 multiplexers and is registered in copies of 32 loads, a cycle ahead.
+  for (genvar c = 0; c < 8; c++) begin : g_read_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      source[6 * c +: 6] <= source_next;
+      rotate_16[c] <= shift_next[4];
+      rotate_8[c]  <= shift_next[3];
+    end
+  end
+
   always_comb begin
     selected = '0;
     for (int i = 0; i < 6; i++) begin
-      selected = selected | (read_data[i] & {256{source[i]}});
+      for (int c = 0; c < 8; c++) begin
+        source_mask[32 * c +: 32] = {32{source[6 * c + i]}};
+      end
+      selected = selected | (read_data[i] & source_mask);
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      by_sixteen[j] = rotate_16[j / 4] ? selected[(j + 16) % 32] : selected[j];
+    end
+    for (int j = 0; j < 32; j++) begin
+      by_eight[j] = rotate_8[j / 4] ? by_sixteen[(j + 8) % 32] : by_sixteen[j];
     end
   end
 
@@ -48,27 +86,57 @@ module dde_t_shifter (
     .gclk    (word_clock)
   );
 
-  // The funnel selects are decoded before the register, since each one drives some 300 multiplexers.
   always_ff @(posedge word_clock) begin
-    new_word   <= selected;
-    new_b      <= stream_b;
-    new_low[0] <= direct;
-    new_low[1] <= ~direct & stream_b;
-    new_low[2] <= ~direct & ~stream_b;
-    new_shift  <= direct ? 5'd0 : shift;
+    new_word <= by_eight;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      new_valid <= 1'b0;
-    else
-      new_valid <= load;
+  for (genvar c = 0; c < 8; c++) begin : g_word_copy
+    (* keep *)
+    always_ff @(posedge word_clock) begin
+      rotate_4[c]   <= ~direct & shift[2];
+      rotate_2[c]   <= ~direct & shift[1];
+      rotate_1[c]   <= ~direct & shift[0];
+      low_direct[c] <= direct;
+      low_a[c]      <= ~direct & ~stream_b;
+      low_b[c]      <= ~direct & stream_b;
+    end
+  end
+
+  always_ff @(posedge word_clock) begin
+    for (int j = 0; j < 32; j++) begin
+      low_byte[j] <= direct | (6'(j) + {1'b0, shift} < 6'd32);
+    end
+  end
+
+  // FINE ROTATION
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      by_four[j] = rotate_4[j / 4] ? new_word[(j + 4) % 32] : new_word[j];
+    end
+    for (int j = 0; j < 32; j++) begin
+      by_two[j] = rotate_2[j / 4] ? by_four[(j + 2) % 32] : by_four[j];
+    end
+    for (int j = 0; j < 32; j++) begin
+      rotated[j] = rotate_1[j / 4] ? by_two[(j + 1) % 32] : by_two[j];
+    end
   end
 
   // PREVIOUS WORDS
+  // Each word is kept, rotated, until the next word of its stream arrives. Pass 1 shifts both streams and
+  // later passes only the second, so a direct word is not kept.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      save_a <= 1'b0;
+      save_b <= 1'b0;
+    end else begin
+      save_a <= load & ~direct & ~stream_b;
+      save_b <= load & stream_b;
+    end
+  end
+
   dde_clock_gate u_gate_a (
     .clk     (clk),
-    .enable  (new_valid & ~new_b),
+    .enable  (save_a),
     .reset   (~rst_n),
     .scan_en (scan_en),
     .gclk    (clock_a)
@@ -76,43 +144,35 @@ module dde_t_shifter (
 
   dde_clock_gate u_gate_b (
     .clk     (clk),
-    .enable  (new_valid & new_b),
+    .enable  (save_b),
     .reset   (~rst_n),
     .scan_en (scan_en),
     .gclk    (clock_b)
   );
 
   always_ff @(posedge clock_a) begin
-    previous_a <= new_word;
+    previous_a <= rotated;
   end
 
   always_ff @(posedge clock_b) begin
-    previous_b <= new_word;
+    previous_b <= rotated;
   end
 
   // FUNNEL
-  // A direct word is placed in the low half, so the funnel passes it with no shift and no previous word.
-  assign funnel[31:0]  = (new_word & {256{new_low[0]}}) |
-                         (previous_b & {256{new_low[1]}}) |
-                         (previous_a & {256{new_low[2]}});
-  assign funnel[63:32] = new_word;
+  // A direct word has no shift, so it stands in for the previous word and passes unchanged.
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      low[j] = (new_word[j] & {8{low_direct[j / 4]}}) |
+               (previous_a[j] & {8{low_a[j / 4]}}) |
+               (previous_b[j] & {8{low_b[j / 4]}});
+    end
+  end
 
   always_comb begin
-    for (int j = 0; j < 48; j++) begin
-      by_sixteen[j] = new_shift[4] ? funnel[j + 16] : funnel[j];
+    for (int j = 0; j < 32; j++) begin
+      shifted[j] = low_byte[j] ? low[j] : rotated[j];
     end
-    for (int j = 0; j < 40; j++) begin
-      by_eight[j] = new_shift[3] ? by_sixteen[j + 8] : by_sixteen[j];
-    end
-    for (int j = 0; j < 36; j++) begin
-      by_four[j] = new_shift[2] ? by_eight[j + 4] : by_eight[j];
-    end
-    for (int j = 0; j < 34; j++) begin
-      by_two[j] = new_shift[1] ? by_four[j + 2] : by_four[j];
-    end
-    for (int j = 0; j < 33; j++) begin
-      shifted[j] = new_shift[0] ? by_two[j + 1] : by_two[j];
-    end
+    shifted[32] = rotated[0];
   end
 
 endmodule

@@ -33,16 +33,19 @@ module dde_tree_sum #(
 
   // OUTPUT BEATS
   input  logic              beat_room,
+  input  logic [3:0]        beat_space,
   output logic              beat_reserve,
+  output logic              beat_next,
   output logic              beat_valid,
-  output logic [63:0]       beat_data,
+  output logic [3:0][8:0]   beat_sums,
   output logic              beat_last,
   output logic              beat_user
 );
 
-  // A job's operands reach the lanes six cycles after its credit, so three queued jobs keep 8 and 16 lanes busy.
-  // At 32 lanes a job takes two cycles and a fourth entry is needed.
-  localparam int DEPTH = 3 + TREE_LANES / 32;
+  // A job's operands reach the lanes six cycles after its credit. The lanes hand the credit back up to three
+  // cycles before a job ends, so two queued jobs keep 8 lanes busy and 16 lanes nearly so. 32 lanes finish a
+  // job every two cycles and need a third entry.
+  localparam int DEPTH = TREE_LANES == 32 ? 3 : 2;
 
   typedef struct packed {
     logic        valid;
@@ -50,51 +53,57 @@ module dde_tree_sum #(
     logic        produce;
     logic        direct;
     logic [4:0]  shift;
-    logic [5:0]  source;
     logic [7:0]  descriptor;
   } token_t;
 
   logic              running;
   logic              draining;
   logic [2:0]        pass;
+  logic              first_pass;
   logic              final_pass;
   logic [4:0]        pair;
+  logic              pair_step;
+  logic [2:0]        coarse_after;
+  logic [6:0]        first_base;
+  logic [6:0]        base_after;
+  logic [39:0]       dm_offsets;
   logic              row_odd;
   logic [3:0]        step;
   logic [1:0]        dm_block;
   logic              user;
   logic [2:0]        outstanding;
   logic [3:0]        last_step;
+  logic [3:0]        next_last_step;
   logic [5:0]        row_a;
   logic [4:0]        pair_mask;
-  logic [2:0]        coarse;
-  logic [39:0]       dm_offsets;
-  logic [2:0]        dm_position;
-  logic [4:0]        offset;
   logic [6:0]        base;
   logic [2:0]        index;
   logic [1:0]        ring_word;
   token_t            token;
-  logic [7:0]        address;
+  logic [5:0]        source;
+  logic [7:0]        first_address;
+  logic [7:0]        later_address;
   logic              needs_credit;
   logic              issue;
   logic              unit_done;
   token_t            token_1;
   token_t            token_2;
   token_t            token_3;
-  logic              write_a;
-  logic              write_b;
+  logic              produce_a;
+  logic              produce_b;
   logic [7:0]        descriptor_4;
   logic              lanes_idle;
+  logic              queue_idle;
   logic              empty;
   logic              start;
   logic [32:0][7:0]  shifted;
-  logic              head_valid;
-  logic [31:0][7:0]  head_a;
-  logic [32:0][7:0]  head_b;
-  logic [7:0]        head_descriptor;
+  logic                          head_valid;
+  logic [7:0]                    head_descriptor;
+  logic [DEPTH-1:0]              head_select;
+  logic [DEPTH-1:0][31:0][7:0]   entry_a;
+  logic [DEPTH-1:0][32:0][7:0]   entry_b;
   logic              pop;
-  logic              pop_ahead;
+  logic              release_credit;
 
   // PASS GEOMETRY
   // Pass p pairs row A (bit p-1 of the row clear) with row B (bit set), both taken from the pair number.
@@ -120,22 +129,35 @@ module dde_tree_sum #(
     endcase
   end
 
+  // The step count of the next pass is registered when the pass changes, to keep the decode out of the
+  // read grant.
   always_comb begin
     case (pass)
-      3'd1: last_step = 4'd9;
-      3'd2: last_step = 4'd8;
-      3'd3: last_step = 4'd8;
-      3'd4: last_step = 4'd6;
-      3'd5: last_step = 4'd6;
-      default: last_step = 4'd4;
+      3'd1: next_last_step = 4'd8;
+      3'd2: next_last_step = 4'd8;
+      3'd3: next_last_step = 4'd6;
+      3'd4: next_last_step = 4'd6;
+      default: next_last_step = 4'd4;
     endcase
   end
 
   // FIRST PASS RING POSITION
-  // Row r starts at ring byte 48B + o[c], which is rotated into place by the funnel shifter.
-  assign coarse     = pair[4:2];
-  assign offset     = dm_offsets[5 * coarse +: 5];
-  assign base       = {dm_position, 4'b0000} + {2'b00, offset};
+  // Row r starts at ring byte 48B + o[c], which is rotated into place by the funnel shifter. The start of the
+  // next pair is registered ahead, so the read grant only picks between two registers.
+  // The collector changes a DM block's offsets and ring position only after the first pass has released its RAM.
+  assign pair_step    = issue & unit_done & ~(final_pass & ~row_odd);
+  assign coarse_after = 3'((pair + 5'd1) >> 2);
+  assign dm_offsets   = block_offsets[dm_block];
+  assign first_base   = {block_position[dm_block], 4'b0000} + {2'b00, dm_offsets[4:0]};
+
+  always_ff @(posedge clk) begin
+    base_after <= {block_position[dm_block], 4'b0000} + {2'b00, dm_offsets[5 * coarse_after +: 5]};
+    if (start)
+      base <= first_base;
+    else if (pair_step)
+      base <= base_after;
+  end
+
   assign index      = step[3:1];
   assign ring_word  = base[6:5] + index[1:0];
 
@@ -145,33 +167,39 @@ module dde_tree_sum #(
   always_comb begin
     token            = '0;
     token.valid      = 1'b1;
-    token.descriptor = {pass == 3'd6 ? {pair, row_odd} : {pair, 1'b0}, 2'd0};
-    if (pass == 3'd1) begin
+    token.descriptor = {final_pass ? {pair, row_odd} : {pair, 1'b0}, 2'd0};
+    if (first_pass) begin
       token.stream_b   = step[0];
       token.produce    = index != 3'd0;
       token.shift      = base[4:0];
-      token.source     = 6'(1) << dm_block;
       token.descriptor[1:0] = 2'(index - 3'd1);
-      address          = {pair, step[0], ring_word};
     end else begin
       token.stream_b   = ~step[0];
       token.produce    = step != 4'd0;
       token.direct     = step[0];
       token.shift      = pair & pair_mask;
-      token.source     = pass[0] ? 6'b100000 : 6'b010000;
       token.descriptor[1:0] = 2'(step[3:1] - 3'd1);
-      if (step[0])
-        address = {row_a, 2'b00} + {5'd0, step[3:1]};
-      else
-        address = {row_a | (6'd1 << (pass - 3'd1)), 2'b00} + {5'd0, step[3:1]};
     end
+  end
+
+  // READ ADDRESSES
+  // The collect RAMs take the first pass's address alone, so the pass select stays out of their long path.
+  assign first_address = {pair, step[0], ring_word};
+
+  always_comb begin
+    if (step[0])
+      later_address = {row_a, 2'b00} + {5'd0, step[3:1]};
+    else
+      later_address = {row_a | (6'd1 << (pass - 3'd1)), 2'b00} + {5'd0, step[3:1]};
   end
 
   assign needs_credit = token.produce & ~token.stream_b;
 
-  // An entry that the lanes release this cycle is not written again until four cycles after the read,
-  // so it can be granted now.
-  assign issue        = running & ~draining & (~needs_credit | outstanding < 3'(DEPTH) | pop_ahead);
+  // The read source changes only between passes, while no word is in flight.
+  assign source = first_pass ? 6'(1) << dm_block : pass[0] ? 6'b100000 : 6'b010000;
+
+  // The lanes release a credit only once the entry will no longer be read when the new job's first word lands.
+  assign issue        = running & ~draining & (~needs_credit | outstanding < 3'(DEPTH) | release_credit);
   assign unit_done    = step == last_step;
 
   // SEQUENCER
@@ -179,16 +207,18 @@ module dde_tree_sum #(
   assign block_taken = start;
   assign block_index = dm_block;
   assign busy        = running;
-  assign empty       = ~token_1.valid & ~token_2.valid & ~token_3.valid & ~write_a & ~write_b &
+  assign empty       = ~token_1.valid & ~token_2.valid & ~token_3.valid & queue_idle &
                        outstanding == 3'd0 & lanes_idle;
-  assign block_read  = draining & empty & pass == 3'd1;
+  assign block_read  = draining & empty & first_pass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running    <= 1'b0;
       draining   <= 1'b0;
       pass       <= 3'd1;
+      first_pass <= 1'b1;
       final_pass <= 1'b0;
+      last_step  <= 4'd9;
       pair       <= '0;
       row_odd    <= 1'b0;
       step       <= '0;
@@ -197,7 +227,9 @@ module dde_tree_sum #(
     end else if (start) begin
       running    <= 1'b1;
       pass       <= 3'd1;
+      first_pass <= 1'b1;
       final_pass <= 1'b0;
+      last_step  <= 4'd9;
       pair       <= '0;
       row_odd    <= 1'b0;
       step       <= '0;
@@ -205,18 +237,20 @@ module dde_tree_sum #(
     end else if (draining) begin
       if (empty) begin
         draining <= 1'b0;
-        if (pass == 3'd6) begin
+        if (final_pass) begin
           running  <= 1'b0;
           dm_block <= dm_block + 2'd1;
         end else begin
           pass       <= pass + 3'd1;
+          first_pass <= 1'b0;
           final_pass <= pass == 3'd5;
+          last_step  <= next_last_step;
         end
       end
     end else if (issue) begin
       if (unit_done) begin
         step <= '0;
-        if (pass == 3'd6 && !row_odd) begin
+        if (final_pass && !row_odd) begin
           row_odd <= 1'b1;
         end else begin
           row_odd <= 1'b0;
@@ -230,30 +264,22 @@ module dde_tree_sum #(
     end
   end
 
-  // The offsets and ring position stay put until the first pass has released the RAM, so they are taken once.
-  always_ff @(posedge clk) begin
-    if (start) begin
-      dm_offsets  <= block_offsets[dm_block];
-      dm_position <= block_position[dm_block];
-    end
-  end
-
   // Jobs are counted from the read of their first operand word until the lanes release them.
   always_ff @(posedge clk) begin
     if (!rst_n)
       outstanding <= '0;
-    else if (issue && needs_credit && !pop)
+    else if (issue && needs_credit && !release_credit)
       outstanding <= outstanding + 3'd1;
-    else if (pop && !(issue && needs_credit))
+    else if (release_credit && !(issue && needs_credit))
       outstanding <= outstanding - 3'd1;
   end
 
   // RAM REQUESTS
-  assign collect_read      = issue & pass == 3'd1;
-  assign collect_address   = address;
-  assign tree_read         = issue & pass != 3'd1;
+  assign collect_read      = issue & first_pass;
+  assign collect_address   = first_address;
+  assign tree_read         = issue & ~first_pass;
   assign tree_read_ram     = pass[0];
-  assign tree_read_address = address;
+  assign tree_read_address = later_address;
 
   // TOKEN PIPELINE
   // Token 3 meets its word in the read registers, and the shifted word is queued a cycle later.
@@ -262,15 +288,11 @@ module dde_tree_sum #(
       token_1 <= '0;
       token_2 <= '0;
       token_3 <= '0;
-      write_a <= 1'b0;
-      write_b <= 1'b0;
     end else begin
       token_1       <= token;
       token_1.valid <= issue;
       token_2       <= token_1;
       token_3       <= token_2;
-      write_a       <= token_3.valid & token_3.produce & ~token_3.stream_b;
-      write_b       <= token_3.valid & token_3.produce & token_3.stream_b;
     end
   end
 
@@ -278,17 +300,21 @@ module dde_tree_sum #(
     descriptor_4 <= token_3.descriptor;
   end
 
+  assign produce_a = token_3.valid & token_3.produce & ~token_3.stream_b;
+  assign produce_b = token_3.valid & token_3.produce & token_3.stream_b;
+
   dde_t_shifter u_shifter (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .load      (token_3.valid),
-    .source    (token_3.source),
-    .read_data ({tree_data, collect_data}),
-    .stream_b  (token_3.stream_b),
-    .direct    (token_3.direct),
-    .shift     (token_3.shift),
-    .shifted   (shifted)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .source_next (source),
+    .shift_next  (token_2.shift[4:3] & {2{~token_2.direct}}),
+    .load        (token_3.valid),
+    .read_data   ({tree_data, collect_data}),
+    .stream_b    (token_3.stream_b),
+    .direct      (token_3.direct),
+    .shift       (token_3.shift),
+    .shifted     (shifted)
   );
 
   dde_t_operand_fifo #(
@@ -297,39 +323,45 @@ module dde_tree_sum #(
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .write_a         (write_a),
-    .write_b         (write_b),
+    .produce_a       (produce_a),
+    .produce_b       (produce_b),
     .shifted         (shifted),
     .descriptor      (descriptor_4),
     .head_valid      (head_valid),
-    .head_a          (head_a),
-    .head_b          (head_b),
     .head_descriptor (head_descriptor),
-    .pop             (pop)
+    .head_select     (head_select),
+    .entry_a         (entry_a),
+    .entry_b         (entry_b),
+    .pop             (pop),
+    .idle            (queue_idle)
   );
 
   dde_t_lanes #(
-    .TREE_LANES (TREE_LANES)
+    .TREE_LANES (TREE_LANES),
+    .DEPTH      (DEPTH)
   ) u_lanes (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .head_valid      (head_valid),
-    .head_a          (head_a),
-    .head_b          (head_b),
     .head_descriptor (head_descriptor),
+    .head_select     (head_select),
+    .entry_a         (entry_a),
+    .entry_b         (entry_b),
     .pass            (pass),
     .final_pass      (final_pass),
     .pop             (pop),
-    .pop_ahead       (pop_ahead),
+    .release_credit  (release_credit),
     .write           (tree_write),
     .write_ram       (tree_write_ram),
     .write_address   (tree_write_address),
     .write_data      (tree_write_data),
     .beat_room       (beat_room),
+    .beat_space      (beat_space),
     .beat_reserve    (beat_reserve),
+    .beat_next       (beat_next),
     .beat_valid      (beat_valid),
-    .beat_data       (beat_data),
+    .beat_sums       (beat_sums),
     .beat_last       (beat_last),
     .idle            (lanes_idle)
   );
