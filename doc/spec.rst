@@ -312,9 +312,11 @@ steady state. After a reset the banks fill at cycles 2,048, 4,096, 6,144 and
 The tree does 34,944 sums per DM block (rows of 110, 108, 104, 96, 80 and 48
 samples over 64 channels), 139,776 per sub-band block. The last pass is held
 to four sums per output beat (768 cycles per DM block). With ``TREE_LANES``
-adders working one sum per cycle, passes 1 to 5 take 31,872 / ``TREE_LANES``
-cycles a DM block, which gives about 19,000 cycles a sub-band block at 8 lanes,
-11,000 at 16 and 7,100 at 32, against two frames (22,340).
+adders working one sum per cycle, passes 1 to 5 take at least 31,872 /
+``TREE_LANES`` cycles a DM block. Partly used words at row ends and the reread
+of pass 6 operands add to that: the RTL takes 19,444 cycles a sub-band block at
+8 lanes, 12,508 at 16 and 9,052 at 32, against two frames (22,340). The top
+uses 8 lanes, the count nearest its planned size.
 
 Collect and release
 ~~~~~~~~~~~~~~~~~~~
