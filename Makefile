@@ -1,5 +1,4 @@
 NAME ?= dde_partition
-LEVELS := dde_partition sprat_dde
 BUILD := build/$(NAME)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CORES := 8
@@ -19,7 +18,7 @@ LEVEL_INPUTS := $(if $(filter sprat_dde,$(NAME)),$(ABSTRACT_VIEWS))
 # macro or an unconnected supply. An error that a tool only prints stops a stage too.
 CHECKED := --fail-on '^\[ERROR'
 
-.PHONY: all vectors bench kit synth floorplan pdn place level-views abstract landings bumps early check-floorplan check-floorplan-fails ci signoff
+.PHONY: all vectors model-check own-checks bench kit synth floorplan pdn place level-views abstract landings bumps early check-floorplan check-floorplan-fails ci signoff
 
 all: place
 
@@ -27,9 +26,26 @@ all: place
 vectors:
 	python3 model/gen_vectors.py
 
+# The model's self-checks, and the committed vectors must be what the generator writes.
+model-check:
+	python3 -m pytest -q -p no:cacheprovider model
+	python3 model/gen_vectors.py
+	git diff --exit-code --stat -- tests/cases
+
 bench:
-	signoff run signoff/dde_partition.toml -j $(SIGNOFF_CORES) --only lock,design,bench
-	signoff run signoff/sprat_dde.toml -j $(SIGNOFF_CORES) --only lock,design,bench
+	signoff run signoff/dde_partition.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
+	signoff run signoff/sprat_dde.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
+
+# Checks of the RTL that the sign-off command does not make.
+PARTITION_RTL := rtl/dde_partition.sv rtl/dde_sequencer.sv rtl/dde_overlap_buffer.sv rtl/dde_chirp_store.sv \
+  rtl/dde_butterfly_engine.sv rtl/dde_p_carry_save_multiplier.sv rtl/dde_twiddle_rom.sv rtl/dde_detector.sv \
+  rtl/dde_sram_256x64.sv rtl/dde_sram_256x32.sv rtl/dde_clock_gate.sv
+
+own-checks:
+	python3 scripts/check_clock_gates.py --top dde_partition --max-gates 32 $(PARTITION_RTL) tests/models/fake*.v
+	python3 scripts/check_clock_gates.py --top sprat_dde --max-gates 200 rtl/*.sv tests/models/fake*.v
+	sh tests/pass_latency/run.sh
+	bash tests/chirp_refill/run.sh
 
 # KIT
 # Liberty is unpacked once into run-time copies, since Yosys reads no compressed files.
@@ -102,7 +118,7 @@ check-floorplan-fails:
 	python3 scripts/check_floorplan.py --expect-failure $(NAME)
 
 # Every step runs, and the last line counts them, so that one failure hides no other.
-CI_STEPS := vectors bench synth,dde_partition floorplan,dde_partition pdn,dde_partition place,dde_partition \
+CI_STEPS := model-check bench own-checks synth,dde_partition floorplan,dde_partition pdn,dde_partition place,dde_partition \
   abstract,dde_partition synth,sprat_dde early check-floorplan check-floorplan-fails
 
 ci:

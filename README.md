@@ -1,0 +1,74 @@
+# Sprat-DDE
+
+Sprat-DDE is the semi-coherent dedispersion engine of an FRB search processor.
+It takes corner-turned coarse-channel voltages (16-bit complex, 64-bit
+AXI4-Stream), removes the dispersion inside each coarse channel by a chirp
+multiply for four coherent DM blocks, forms eight fine channels per coarse
+channel, detects power, and dedisperses 64-channel sub-bands over 64 trial DMs
+with a tree sum, giving 16-bit sums on a 64-bit AXI4-Stream. It is built in
+ASAP7 at a 1.0 GHz core clock as one top level (`sprat_dde`) with four copies
+of a hardened partition (`dde_partition`) and 46 SRAM macros.
+
+![placed top level](runs/sprat_dde_place.png)
+
+The design is **not signed off**. The RTL, testbench, constraints and the flow
+through placement of both levels are in place; the partition has been taken
+further (clock tree, routing, GDS). The table says what has been measured and
+by which run.
+
+## Targets and results
+
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| core clock, setup at SS with scan flops, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | partition placed +34 ps, top placed -6 ps (one scan path, fixed in the constraints since) | runs 2 and 4, `runs/01_partition_outline.rst`, `runs/03_top_placed.rst` |
+| frame length, steady state | 11,500 cycles | 11,028 cycles | bench `+test=workload` (`FIGURE frame_cycles`) |
+| butterfly pass latency, SRAM read included | 11 cycles | 7 cycles | `tests/pass_latency/run.sh` |
+| chirp refill of all four partitions (8,192 coefficients) | one frame, 11,500 cycles | 8,410 cycles | `tests/chirp_refill/run.sh` |
+| partition utilization (cells and macros over the core) | 52% | 52.2% | run 3, `scripts/check_floorplan.py` |
+| channel between west and east partitions | 12 um | 6.05 um | run 4, `scripts/check_floorplan.py` |
+| SLVT share of cells | 25% | 0% partition, 0.03% top | runs 3 and 4 |
+| free M7 tracks over the whole die | one third | 33.2% | run 4 |
+| partition cells (estimate) | 24,000 | 20,096 | run 3 |
+| top's own cells (estimate) | 17,000 | 41,040 at `TREE_LANES` = 8 | `runs/02_top_synthesis.rst` |
+| hold at FF, IR drop at 1.25 times virus power, DRC, LVS | see the specification | not measured at the top | |
+
+## Status
+
+Closed:
+
+- The specification (`doc/spec.rst`), the interface (`doc/interface.rst`) and
+  the design review (`doc/design_review.rst`).
+- The bit-accurate reference model (`model/`) with its self-checks and the
+  vector generator; vectors in `tests/cases/`.
+- The RTL (`rtl/`, one module per file) and the self-checking testbench
+  (`tb/`, nine runs). `signoff run --only lock,design,bench` passes at both
+  levels, and the mutant bars pass at the top level.
+- Constraints by level and mode (`constraints/`), the make-driven flow
+  (`flow/`) through placement at both levels, and the floorplan and scan
+  check.
+
+Open:
+
+- The top's own logic is 2.4 times its planned size, most of it in the
+  collector's staging and the tree's RAM port registers.
+- The top has not been through clock tree synthesis, routing or a full
+  `signoff run`; IR drop under the power virus has not been analysed.
+- Open items of the partition's full sign-off run stand in `signoff/pending`.
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off), Yosys with
+`read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
+OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, and Python 3 with numpy
+and pytest. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
+
+## Use
+
+The test command is `make ci` (what `.ci/run` calls): model self-checks and
+vectors, `signoff run --only lock,design,bench` with mutants on both levels,
+the flow through global placement of the partition, `signoff run --early` on
+every level and the floorplan check. `make signoff` rebuilds every level and
+runs the full sign-off; it takes hours and runs outside CI.
+
+Figures in this file come from the commit that adds them and the run records
+in `runs/`.
