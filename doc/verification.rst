@@ -412,6 +412,11 @@ chirp quadrants                            table output against the phase       
 chirp compacts a dispersed pulse           DM block 3 chirp on a dispersed impulse:     chirp phase with the wrong sign
                                            over 90% of each fine channel's energy in
                                            one fine sample, under 50% without it
+kept samples against linear convolution    DM block 3 chirp (103 samples of smear),     the earlier rule, which kept
+                                           overlap-save in floating point against       coarse samples 128 to 511
+                                           direct convolution: coarse samples 64 to
+                                           447 within 3% rms, both 64-sample ends
+                                           over ten times worse
 tree delays                                trial ``d`` runs from 0 to ``d``, steps 0    delay tracing without the shift
                                            or 1
 tree against shift-and-add                 exact joins equal the direct sum over the    wrong second-operand shift

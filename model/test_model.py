@@ -458,3 +458,40 @@ def test_stimulus_file_round_trip():
         engine = Engine()
         engine.run_records(test.records)
         assert expected_records(engine) == expected_records(test.engine)
+
+
+# OVERLAP-SAVE DISCARD
+
+def test_kept_samples_match_linear_convolution():
+    """The centred chirp corrupts both ends of a circular block, so only t = 64 to 447 match linear convolution."""
+    settings = signals.sky_settings()
+    block, channel = 3, 7
+    dm_constant = settings.dm_consts[block]
+    assert signals.smear_samples(dm_constant, settings.c2[channel]) > 90
+    h_re, h_im = sprat_model.chirp_coefficients(dm_constant, settings.c2[channel], settings.c3[channel])
+    response = np.fft.ifft((h_re + 1j * h_im) / 32767.0)
+
+    # The circular response as a linear kernel with lags -256 to 255.
+    lags = np.where(np.arange(512) < 256, np.arange(512), np.arange(512) - 512)
+    rng = np.random.default_rng(7)
+    x = rng.normal(size=4096) + 1j * rng.normal(size=4096)
+    linear = np.zeros(4096 + 512, dtype=complex)
+    for lag, tap in zip(lags, response):
+        linear[256 + lag: 256 + lag + 4096] += tap * x
+    linear = linear[256:256 + 4096]
+
+    def rms(values):
+        return float(np.sqrt((values ** 2).mean()))
+
+    # The 10-bit chirp phase leaves a small tail beyond 64 lags, so the kept part is judged by RMS.
+    kept, head, tail = [], [], []
+    for b in range(1, 8):
+        start = 384 * b
+        circular = np.fft.ifft(np.fft.fft(x[start:start + 512]) * (h_re + 1j * h_im) / 32767.0)
+        error = np.abs(circular - linear[start:start + 512]) / np.abs(linear[start:start + 512]).mean()
+        kept.append(rms(error[64:448]))
+        head.append(rms(error[:64]))
+        tail.append(rms(error[448:]))
+    assert max(kept) < 0.03
+    assert min(head) > 10 * max(kept)
+    assert min(tail) > 10 * max(kept)
