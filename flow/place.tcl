@@ -24,8 +24,12 @@ foreach port [get_ports {scan_en scan_in[*]}] {
 }
 
 # REPAIR
+# The resizer leaves nets under case analysis alone, so the scan enable and chain inputs
+# are released while repair_design buffers them for slew, load and fanout.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_in[*]}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_in[*]}]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100

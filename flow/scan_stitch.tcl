@@ -1,7 +1,9 @@
 # SCAN CHAINS
 # Chains are stitched by location after global placement. Each clock domain gets its own
-# chains, split evenly, and a chain follows a serpentine through bands of rows so that
-# its hops stay short. SDFH has only QN, so every hop inverts.
+# chains, split evenly. The domain's flops are cut into horizontal strips, one a chain,
+# and a chain runs west to east through its strip in columns of scan_band, up and down
+# in turn, so that its hops stay short and it ends near the east edge, where the top's
+# chain outputs are. SDFH has only QN, so every hop inverts.
 set block [ord::get_db_block]
 
 proc clock_root {net} {
@@ -43,9 +45,7 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] is clocked from '$root', which has no chains"
   }
   lassign [$inst getLocation] x y
-  set band [expr {int($y / ($scan_band * 1000))}]
-  set key [expr {$band % 2 ? -$x : $x}]
-  dict lappend domains $root [list $band $key $inst]
+  dict lappend domains $root [list $x $y $inst]
 }
 
 set report [open $build/reports/scan_chains.txt w]
@@ -53,14 +53,21 @@ dict for {root chains} $scan_chains {
   if {![dict exists $domains $root]} {
     continue
   }
-  set flops [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $root]]]
+  set flops [lsort -integer -index 1 [lsort -integer -index 0 [dict get $domains $root]]]
   set count [llength $chains]
   set total [llength $flops]
+  set column_width [expr {round($scan_band * [$block getDbUnitsPerMicron])}]
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
-    set members {}
+    set ordered {}
     foreach entry [lrange $flops $first $last] {
+      lassign $entry x y inst
+      set column [expr {$x / $column_width}]
+      lappend ordered [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    }
+    set members {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
       lappend members [lindex $entry 2]
     }
 

@@ -27,6 +27,8 @@ on the RTL before mapping::
      708 dde_chirp_gen
 
 The rest of the 12,428 flip-flops come from arrays that synthesis maps to registers.
+Later RTL came to 42,520 cells and 11,258 flip-flops (clock gates enabled straight
+from registers), then 38,103 cells and 11,213 flip-flops (smaller staging), at 8 lanes.
 
 Consequences
 ------------
@@ -34,9 +36,9 @@ Consequences
 * The size check allows 1.5 times the configuration's 34,000 cells, so 41,040
   passes, but the top is 2.4 times the plan's estimate.
 * Scan cannot meet its limit with the interface's 48 chains. Chains 32 to 46 serve
-  the top's clk domain, at most 15 x 700 = 10,500 flip-flops, against about 12,300.
-  The flow stitches 15 even chains of about 820 and the floorplan check fails them.
-  Either the top needs three more chain ports (18 clk chains) or the RTL about 1,900
-  fewer clk flip-flops.
+  the top's clk domain, at most 15 x 700 = 10,500 flip-flops, against about 12,300
+  (about 11,100 in the later RTL). The flow stitches 15 even chains (822, later 741 flops)
+  and the floorplan check fails them. Either the top needs more chain ports (16 clk
+  chains would do for the later RTL) or the RTL about 600 fewer clk flip-flops.
 
 Not run: placement of the top was the next step (see the top floorplan record).

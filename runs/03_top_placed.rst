@@ -51,3 +51,6 @@ the collector's row stages west of the first SRAM pair, under the west partition
 ``pwr_`` pins, and the tree filling the three SRAM channels.
 
 Not run: global routing of the top, the clock tree and hold.
+
+Run 4, with the chain inputs held low in function and the latest RTL (42,520 cells),
+met setup at placement: worst slack 11.3 ps, TNS 0.
