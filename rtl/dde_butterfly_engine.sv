@@ -40,6 +40,15 @@ module dde_butterfly_engine (
   output logic [1:0]  detect_block
 );
 
+  // Checks wait for a reset to write this code, so that a random power-up state is not
+  // judged; the register feeds only the assertions and synthesis removes it.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 16'hA5C3;
+  end
+
   logic local_reset;
 
   assign local_reset = !rst_n;
@@ -628,7 +637,7 @@ module dde_butterfly_engine (
     );
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_armed == 16'hA5C3) begin
         assert (!(bank_read[bank] && bank_result_write[bank]));
         assert (!(bank_read[bank] && bank_load_write[bank]));
         assert (!(bank_result_write[bank] && bank_load_write[bank]));
@@ -693,7 +702,7 @@ module dde_butterfly_engine (
   );
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed == 16'hA5C3) begin
       assert (!(spectrum_read && spectrum_write));
     end
   end

@@ -20,6 +20,15 @@ module dde_chirp_gen (
   output logic             refill_busy
 );
 
+  // Checks wait for a reset to write this code, so that a random power-up state is not
+  // judged; the register feeds only the assertions and synthesis removes it.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 16'hA5C3;
+  end
+
   // REFILL CONTROL
   typedef enum logic [1:0] {
     IDLE,
@@ -521,7 +530,7 @@ module dde_chirp_gen (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed == 16'hA5C3) begin
       if (|chirp_valid)
         full_bank_written: assert (!(|(chirp_valid & bank_full[chirp_bank])));
       if (stream_last & (stream_partition != 2'd3))

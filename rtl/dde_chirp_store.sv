@@ -20,6 +20,15 @@ module dde_chirp_store (
   output logic [63:0] read_data          // two cycles after the read
 );
 
+  // Checks wait for a reset to write this code, so that a random power-up state is not
+  // judged; the register feeds only the assertions and synthesis removes it.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 16'hA5C3;
+  end
+
   logic local_reset;
 
   assign local_reset = !rst_n;
@@ -166,7 +175,7 @@ module dde_chirp_store (
 
     // A bank is read only while full and refilled only while not full.
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_armed == 16'hA5C3) begin
         assert (!(read_request && write_request));
         assert (!(write_request && full[bank]));
       end

@@ -38,6 +38,15 @@ module dde_collector (
   input  logic [3:0][255:0] ram_read_data   // read registers, for the half word that is merged
 );
 
+  // Checks wait for a reset to write this code, so that a random power-up state is not
+  // judged; the register feeds only the assertions and synthesis removes it.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 16'hA5C3;
+  end
+
   logic [3:0][1:0]       in_valid;
   logic [3:0]            in_any;
   logic [3:0][15:0]      in_data;
@@ -449,7 +458,7 @@ module dde_collector (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed == 16'hA5C3) begin
       if (slot_active && slot_cycle == 2'd0)
         assert (!written[written_index]);
       if (ram_request != '0)

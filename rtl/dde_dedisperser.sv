@@ -33,6 +33,15 @@ module dde_dedisperser #(
   output logic             m_axis_tuser
 );
 
+  // Checks wait for a reset to write this code, so that a random power-up state is not
+  // judged; the register feeds only the assertions and synthesis removes it.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 16'hA5C3;
+  end
+
   logic [8:0]        unit_rst_n;          // collector, collect RAMs 0 to 3, tree RAMs A and B, tree, output
   logic [3:0]        block_ready;
   logic [3:0]        block_user;
@@ -197,7 +206,7 @@ module dde_dedisperser #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && checks_armed == 16'hA5C3)
       assert (!(TREE_LANES != 8 && TREE_LANES != 16 && TREE_LANES != 32));
   end
 

@@ -19,6 +19,15 @@ module dde_frame_ctrl (
   output logic       frames_busy
 );
 
+  // Checks wait for a reset to write this code, so that a random power-up state is not
+  // judged; the register feeds only the assertions and synthesis removes it.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 16'hA5C3;
+  end
+
   // A started partition shows frame_busy only some cycles later, so the next start
   // also waits until every partition has been seen busy.
   logic [3:0] busy_seen;
@@ -70,7 +79,7 @@ module dde_frame_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n & run & blocks_ready & (frames_in_run == 2'd3))
+    if (rst_n && checks_armed == 16'hA5C3 && run && blocks_ready && frames_in_run == 2'd3)
       start_not_held_by_bank_zero: assert (&bank_zero_full);
   end
 

@@ -24,6 +24,15 @@ module dde_output #(
   output logic            m_axis_tuser
 );
 
+  // Checks wait for a reset to write this code, so that a random power-up state is not
+  // judged; the register feeds only the assertions and synthesis removes it.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 16'hA5C3;
+  end
+
   logic                        take;
   logic [DEPTH-1:0]            write_select;     // one-hot
   logic [DEPTH-1:0]            read_select;
@@ -131,7 +140,7 @@ module dde_output #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed == 16'hA5C3) begin
       assert (beat_valid == (load != '0));
       assert (!(beat_valid && count == 4'(DEPTH) && !take));
     end

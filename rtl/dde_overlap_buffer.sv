@@ -18,6 +18,15 @@ module dde_overlap_buffer (
   output logic [63:0] read_data          // two cycles after the read
 );
 
+  // Checks wait for a reset to write this code, so that a random power-up state is not
+  // judged; the register feeds only the assertions and synthesis removes it.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 16'hA5C3;
+  end
+
   logic local_reset;
 
   assign local_reset = !rst_n;
@@ -116,7 +125,7 @@ module dde_overlap_buffer (
 
   // The top writes only while no block is held, so no load pass can meet a write.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed == 16'hA5C3) begin
       assert (!(write_valid && load_read));
       assert (!(write_valid && held));
     end

@@ -43,6 +43,15 @@ module dde_partition (
     core_rst_n <= rst_n;
   end
 
+  // Checks wait for a reset to write this code, so that a random power-up state is not
+  // judged; the register feeds only the assertions and synthesis removes it.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      checks_armed <= 16'hA5C3;
+  end
+
   // INPUT REGISTERS
   logic        smp_valid_q;
   logic [7:0]  smp_index_q;
@@ -258,7 +267,7 @@ module dde_partition (
 
   // The top starts a frame only on a held block.
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_armed == 16'hA5C3) begin
       assert (!(frame_start_q && !sequencer_busy && !held));
     end
   end

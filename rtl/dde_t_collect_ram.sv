@@ -18,6 +18,15 @@ module dde_t_collect_ram (
   output logic [255:0] read_data
 );
 
+  // Checks wait for a reset to write this code, so that a random power-up state is not
+  // judged; the register feeds only the assertions and synthesis removes it.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 16'hA5C3;
+  end
+
   logic         access;
   logic         write;
   logic [7:0]   address;
@@ -71,7 +80,7 @@ module dde_t_collect_ram (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed == 16'hA5C3) begin
       assert (!(tree_read && collect_request));
       assert (!(tree_read && !tree_owner));
       assert (!(collect_request && tree_owner));

@@ -36,6 +36,15 @@ module dde_t_lanes #(
   output logic                         idle
 );
 
+  // Checks wait for a reset to write this code, so that a random power-up state is not
+  // judged; the register feeds only the assertions and synthesis removes it.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 16'hA5C3;
+  end
+
   localparam int SLICES     = 32 / TREE_LANES;
   localparam int GROUPS     = TREE_LANES / 4;
   localparam int LANE_BITS  = TREE_LANES == 8 ? 3 : TREE_LANES == 16 ? 4 : 5;
@@ -323,7 +332,7 @@ module dde_t_lanes #(
   // CHECKS
   // Once pass 6 has released a job's credit early, the output must take every remaining beat without a stall.
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && checks_armed == 16'hA5C3)
       assert (!(released && final_pass && head_valid && !beat_room));
   end
 

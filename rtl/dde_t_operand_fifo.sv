@@ -21,6 +21,15 @@ module dde_t_operand_fifo #(
   output logic                         idle
 );
 
+  // Checks wait for a reset to write this code, so that a random power-up state is not
+  // judged; the register feeds only the assertions and synthesis removes it.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 16'hA5C3;
+  end
+
   logic [DEPTH-1:0]       valid;
   logic [DEPTH-1:0]       write_select;     // one-hot, advanced as the second word is announced
   logic [DEPTH-1:0]       load_a;
@@ -98,7 +107,7 @@ module dde_t_operand_fifo #(
   // CHECKS
   // An entry is written only after the lanes have popped it, and the lanes read it at most one cycle later.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed == 16'hA5C3) begin
       assert ((load_a & valid) == '0);
       assert ((load_b & valid) == '0);
       assert (!(pop && !head_valid));

@@ -21,6 +21,15 @@ module dde_t_row_stage (
   output logic             busy
 );
 
+  // Checks wait for a reset to write this code, so that a random power-up state is not
+  // judged; the register feeds only the assertions and synthesis removes it.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 16'hA5C3;
+  end
+
   logic [47:0]      byte_load;
   logic [47:0][7:0] fill;
   logic [47:0][7:0] fill_next;
@@ -101,7 +110,7 @@ module dde_t_row_stage (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed == 16'hA5C3) begin
       assert (!(beat_last && row_valid && !row_clear));
       assert (beat_any == (beat_valid != 2'b00));
       assert (!(beat_valid[0] && beat_position[5:0] > 6'd23));

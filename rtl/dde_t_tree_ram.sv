@@ -13,6 +13,15 @@ module dde_t_tree_ram (
   output logic [255:0] read_data
 );
 
+  // Checks wait for a reset to write this code, so that a random power-up state is not
+  // judged; the register feeds only the assertions and synthesis removes it.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 16'hA5C3;
+  end
+
   logic         access;
   logic         write_access;
   logic [7:0]   address;
@@ -65,7 +74,7 @@ module dde_t_tree_ram (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && checks_armed == 16'hA5C3)
       assert (!(read && write));
   end
 

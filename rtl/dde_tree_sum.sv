@@ -369,8 +369,17 @@ module dde_tree_sum #(
   assign beat_user = user;
 
   // CHECKS
+  // The checks wait for a reset to write this code, so that a random power-up state is not
+  // judged; the register feeds only the assertions and synthesis removes it.
+  logic [15:0] checks_armed;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 16'hA5C3;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed == 16'hA5C3) begin
       assert (outstanding <= 3'(DEPTH));
       assert (!(tree_read && tree_write && tree_read_ram == tree_write_ram));
     end
