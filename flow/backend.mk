@@ -11,7 +11,7 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(PLAT
 KIT_GDS := $(foreach tag,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 PYTHON_EXE ?= python3
 
-.PHONY: cts route final views check-clock-tree check-clock-tree-fails signoff-partition
+.PHONY: cts route eco eco-hold final views check-clock-tree check-clock-tree-fails signoff-partition
 
 # One stamped job a stage: SS and FF side by side, func then shift.
 define stage_reports
@@ -37,11 +37,25 @@ route: cts
 	  -- $(OPENROAD) flow/route.tcl
 	$(call stage_reports,6_route)
 
+# Hold is repaired again on the extracted routing, and the block is routed afresh.
+eco: route
+	$(STAGE) --stamp $(BUILD)/6_eco.stamp --log $(BUILD)/logs/6_eco.log $(CHECKED) \
+	  --inputs $(BUILD)/6_route.odb flow/corners.tcl flow/eco.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(ROUTING_SETTINGS) $(SDC) \
+	  --outputs $(BUILD)/6_eco.odb \
+	  -- $(OPENROAD) flow/eco.tcl
+
+# The few hold misses that the fresh routing leaves get delay buffers, routed incrementally.
+eco-hold: eco
+	$(STAGE) --stamp $(BUILD)/6_eco_hold.stamp --log $(BUILD)/logs/6_eco_hold.log $(CHECKED) \
+	  --inputs $(BUILD)/6_eco.odb flow/corners.tcl flow/eco_hold.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(ROUTING_SETTINGS) $(SDC) \
+	  --outputs $(BUILD)/6_eco_hold.odb \
+	  -- $(OPENROAD) flow/eco_hold.tcl
+
 # The GDS is streamed from the final database's DEF. fakeram has no layout in the kit,
 # so its cells stay empty and are read as black boxes.
-final: route
+final: eco-hold
 	$(STAGE) --stamp $(BUILD)/6_final.stamp --log $(BUILD)/logs/6_final.log $(CHECKED) \
-	  --inputs $(BUILD)/6_route.odb flow/load.tcl flow/final.tcl scripts/flow_gds.py $(FINAL_SETTINGS) \
+	  --inputs $(BUILD)/6_eco_hold.odb flow/load.tcl flow/final.tcl scripts/flow_gds.py $(FINAL_SETTINGS) \
 	  --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds \
 	  -- sh -c '$(OPENROAD) flow/final.tcl && \
 	    $(PYTHON_EXE) scripts/flow_gds.py $(BUILD)/6_final.def $(NAME) $(BUILD)/6_final.gds \
@@ -54,8 +68,10 @@ views: final
 	  --outputs $(VIEWS)/$(NAME).lef $(VIEWS)/$(NAME).v $(foreach corner,SS TT FF,$(VIEWS)/$(NAME)_$(corner).lib) \
 	  -- sh -c 'for corner in SS TT FF; do FLOW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
 
+# Func mode only: with scan_en held at 1, OpenSTA passes no edge through the clock
+# gates, so shift mode leaves the gated registers without an arrival.
 check-clock-tree: final
-	python3 scripts/check_clock_tree.py $(foreach mode,func shift,$(foreach corner,SS FF,$(BUILD)/reports/6_final_$(mode)_$(corner).clock.tsv))
+	python3 scripts/check_clock_tree.py $(foreach corner,SS FF,$(BUILD)/reports/6_final_func_$(corner).clock.tsv)
 
 # The check must fail on a file that holds no register.
 check-clock-tree-fails:

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, whose arrival drifts
 # from the registers'. Their clock pins are taken off before the tree and hung on the
-# nearest register leaf after it.
+# register tree after it.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -21,8 +21,7 @@ foreach inst [$block getInsts] {
 # TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter \
-  -balance_levels -apply_ndr none
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
 
 # SRAM LEAVES
 # Only leaves of the free-running tree qualify: an SRAM must never hang behind a gate.

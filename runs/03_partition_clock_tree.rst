@@ -1,8 +1,8 @@
 Partition clock tree
 ====================
 
-The tree was built on the placed partition (run 3's placement, 20,096 cells, 2,447
-scan flops, 22 clock gates, ten SRAMs) in one OpenROAD session with the SS and FF
+The tree was built on the placed partition (20,096 cells after synthesis, 2,447 scan
+flops in chains of 305 and 306, 22 clock gates, ten SRAMs) in one OpenROAD session with the SS and FF
 views loaded, and then timed at each corner in a session of its own. Clock wires were
 estimated as M5 (19 ohm/um) rather than the platform's 51 ohm/um average. Skew and
 insertion are measured by ``scripts/check_clock_tree.py`` on the arrivals that
@@ -55,8 +55,10 @@ hold WNS, FF (ps)                  +10.1         +11.4         +9.4
 =================================  ============  ============  ============
 
 The first two columns are read from the repair session with both corners loaded, the
-last from the single-corner sessions. The last run also came from a fresh placement,
-since the placement stage was rebuilt ahead of it.
+last from the single-corner sessions. The last run (run 7 in the table) also came from
+a fresh placement, since ``make cts`` rebuilt the placement stage ahead of it. That
+placement still had the chains in bands of rows, before the chain order of
+``05_scan_order.rst``.
 
 Most hold buffers sit ahead of the SRAM inputs, whose view asks for 50 ps of hold
 (55 ps with the 10% SRAM derate). Setup and hold were repaired with 20 ps and 10 ps

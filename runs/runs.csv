@@ -1,4 +1,16 @@
-run,level,stage,cells,utilization,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,die_um,record
-1,dde_partition,place,20721,0.522,0,0,,,,8462,197.856 x 84.240,01_partition_outline.rst
-2,dde_partition,place,20721,0.522,0,0,,,,8449,209.952 x 79.110,01_partition_outline.rst
-3,dde_partition,place,20096,0.522,0,0,,0,,8430,209.952 x 78.840,02_partition_placed.rst
+run,level,stage,synth_cells,placed_cells,utilization,wns_ps,tns_ps,worst_slack_ps,hold_ps,overflow,drc,area_um2,die_um,record
+1,dde_partition,place,20721,,0.522,0,0,2.4,,,,,197.856 x 84.240,01_partition_outline.rst
+2,dde_partition,place,20721,,0.522,0,0,34.0,,,,,209.952 x 79.110,01_partition_outline.rst
+3,dde_partition,place,20096,19388,0.522,0,0,26.6,,0,,2733,209.952 x 78.840,04_partition_routability.rst
+4,dde_partition,place,20096,19348,0.522,0,0,34.8,,,,2731,209.952 x 78.840,04_partition_routability.rst
+5,dde_partition,place,20096,19340,0.522,0,0,15.3,,,,2730,209.952 x 78.840,05_scan_order.rst
+1,sprat_dde,synth,44779,,,,,,,,,6570,,02_top_synthesis.rst
+2,sprat_dde,synth,41040,,,,,,,,,6300,,02_top_synthesis.rst
+3,sprat_dde,place,41040,41583,,-5.9,-5.9,-5.9,,,,7328,425.952 x 266.220,03_top_placed.rst
+4,sprat_dde,place,42520,,,0,0,11.3,,,,,425.952 x 266.220,03_top_placed.rst
+5,sprat_dde,place,42520,38697,,0,0,0.8,,,,6786,425.952 x 266.220,05_scan_order.rst
+6,dde_partition,place,20096,19379,0.523,0,0,16.2,,,,2746,209.952 x 78.840,05_scan_order.rst
+6,sprat_dde,place,38103,39009,,0,0,15.4,,,,6887,425.952 x 266.220,05_scan_order.rst
+7,dde_partition,cts,20086,,0.54,0,0,18.8,9.4,,,,209.952 x 78.840,03_partition_clock_tree.rst
+8,dde_partition,route,20086,,,0,0,115.0,-17.9,0,0,,209.952 x 78.840,04_partition_route.rst
+9,dde_partition,final,20086,23245,0.544,0,0,34.3,-8.7,0,0,3088,209.952 x 78.840,06_partition_signoff.rst

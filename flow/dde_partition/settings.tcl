@@ -96,6 +96,11 @@ set route_signal_layers {M2 M6}
 set route_adjustment 0.2
 set route_setup_margin 10
 set route_hold_margin 8
+set eco_setup_margin 10
+set eco_hold_margin 10
+set eco_delay_buffer BUFx2_ASAP7_75t_L
 
 # FINAL
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Launching flops of scan hops that sign-off found short of hold at FF.
+set hold_vt_swaps {u_detector.d2_power[0][47]_reg pwr_position[10]_reg}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -20,16 +20,18 @@ by which run.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with scan flops, 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | partition placed +34 ps, top placed -6 ps (one scan path, fixed in the constraints since) | runs 2 and 4, `runs/01_partition_outline.rst`, `runs/03_top_placed.rst` |
+| core clock, setup at SS with scan flops, 5% OCV, 30 ps uncertainty, placed | 1.0 GHz, WNS >= 0 | partition WNS 0 (worst slack +16 ps), top WNS 0 (+15 ps), ideal clocks | run 6 of each level, `runs/05_scan_order.rst` |
 | frame length, steady state | 11,500 cycles | 11,028 cycles | bench `+test=workload` (`FIGURE frame_cycles`) |
 | butterfly pass latency, SRAM read included | 11 cycles | 7 cycles | `tests/pass_latency/run.sh` |
 | chirp refill of all four partitions (8,192 coefficients) | one frame, 11,500 cycles | 8,410 cycles | `tests/chirp_refill/run.sh` |
-| partition utilization (cells and macros over the core) | 52% | 52.2% | run 3, `scripts/check_floorplan.py` |
-| channel between west and east partitions | 12 um | 6.05 um | run 4, `scripts/check_floorplan.py` |
-| SLVT share of cells | 25% | 0% partition, 0.03% top | runs 3 and 4 |
-| free M7 tracks over the whole die | one third | 33.2% | run 4 |
-| partition cells (estimate) | 24,000 | 20,096 | run 3 |
-| top's own cells (estimate) | 17,000 | 41,040 at `TREE_LANES` = 8 | `runs/02_top_synthesis.rst` |
+| partition utilization (cells and macros over the core) | 52% | 52.3% | partition run 6, `scripts/check_floorplan.py` |
+| channel between west and east partitions | 12 um | 6.05 um | top run 6, `scripts/check_floorplan.py` |
+| SLVT share of cells | 25% | 0% at both levels | run 6 of each level |
+| free M7 tracks over the whole die | one third | 33.2% | top run 3, `runs/03_top_placed.rst` |
+| scan chains | 700 flops | partition 8 chains of 306; top 15 clk chains of 741 (over) | run 6 of each level |
+| partition cells (estimate) | 24,000 | 20,096 synthesized, 19,379 placed | partition run 6 |
+| top's own cells (estimate) | 17,000 | 38,103 synthesized at `TREE_LANES` = 8 | top run 6, `runs/02_top_synthesis.rst` |
+| bench run time, all runs | 40 s | 34 s (sign-off bench before the gate rework; the bench is about twice as fast since) | `signoff run --only bench` |
 | hold at FF, IR drop at 1.25 times virus power, DRC, LVS | see the specification | not measured at the top | |
 
 ## Status
