@@ -12,9 +12,11 @@ of a hardened partition (`dde_partition`) and 46 SRAM macros.
 ![placed top level](runs/sprat_dde_place.png)
 
 The design is **not signed off**. The RTL, testbench, constraints and the flow
-through placement of both levels are in place; the partition has been taken
-further (clock tree, routing, GDS). The table says what has been measured and
-by which run.
+through placement of both levels are in place. The partition has been taken
+through clock tree, routing and GDS, and its full `signoff run` ends
+`SIGNOFF OPEN` (25 checks pass, two items stand in `signoff/pending`). The top
+has been placed but not routed. The table says what has been measured and by
+which run.
 
 ## Targets and results
 
@@ -32,7 +34,12 @@ by which run.
 | partition cells (estimate) | 24,000 | 20,096 synthesized, 19,379 placed | partition run 6 |
 | top's own cells (estimate) | 17,000 | 38,103 synthesized at `TREE_LANES` = 8 | top run 6, `runs/02_top_synthesis.rst` |
 | bench run time, all runs | 40 s | 34 s (sign-off bench before the gate rework; the bench is about twice as fast since) | `signoff run --only bench` |
-| hold at FF, IR drop at 1.25 times virus power, DRC, LVS | see the specification | not measured at the top | |
+| partition, routed: setup at SS, hold at FF (func) | >= 0 | +34.3 ps, +0.5 ps | partition sign-off run, `runs/06_partition_signoff.rst` |
+| partition, routed: hold in shift | >= 0 | -8.7 ps on three scan-input endpoints (open) | same |
+| partition clock skew, registers | | 27 ps at SS | `runs/03_partition_clock_tree.rst` |
+| partition static IR drop at virus power (estimate: the SRAMs have no power model) | 0.9% (its share of 2.4%) | 0.75%, fed at the top's M7 landings | partition sign-off run |
+| partition DRC, LVS, routing | clean | clean | partition sign-off run |
+| top: hold, routing, IR drop, DRC, LVS | see the specification | not measured | |
 
 ## Status
 
@@ -46,16 +53,23 @@ Closed:
   (`tb/`, nine runs). `signoff run --only lock,design,bench` passes at both
   levels, and the mutant bars pass at the top level.
 - Constraints by level and mode (`constraints/`), the make-driven flow
-  (`flow/`) through placement at both levels, and the floorplan and scan
-  check.
+  (`flow/`) through placement at both levels and through GDS and views for
+  the partition, and the floorplan and scan check.
 
 Open:
 
 - The top's own logic is 2.4 times its planned size, most of it in the
   collector's staging and the tree's RAM port registers.
+- The top's 15 `clk` scan chains hold 741 flops each, over the 700 limit:
+  the interface needs more chain ports, or the top fewer flops.
 - The top has not been through clock tree synthesis, routing or a full
-  `signoff run`; IR drop under the power virus has not been analysed.
-- Open items of the partition's full sign-off run stand in `signoff/pending`.
+  `signoff run`; its global route did not finish in two attempts, and IR drop
+  under the power virus has not been analysed at the top.
+- Open items of the partition's full sign-off run stand in `signoff/pending`:
+  hold in shift mode on three scan-input endpoints, and gate-level simulation,
+  which failed on RTL assertions that fired at power-up and has not been rerun
+  since they were made to wait for a reset.
+- The RTL is not frozen.
 
 ## Tools
 
