@@ -7,7 +7,9 @@ through it and reported faults with a failing case each. A second reading of
 the plan gave five more cases, and the fixes for those were reviewed in the
 same way. The table keeps the result. Tests named here are runs of the
 testbench (``+test=NAME``), RTL assertions, the project's own scripts or
-layout runs.
+layout runs. Of these, the four-state simulation, gate-level simulation from
+random starts (its last run failed, see the open items) and the top's global
+route and IR analysis have not been run yet; every other one has.
 
 First review
 ------------

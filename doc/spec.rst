@@ -350,8 +350,8 @@ modes          ``func``; ``shift`` holds ``scan_en`` at 1
 Every register has a synchronous reset. ``rst_n`` is synchronized to ``clk``
 by a two-flop synchronizer and reaches the partitions through a two-stage
 pipeline and their own input register. The ``reg_clk`` side is held in reset
-while ``rst_n`` or ``reg_rst_n`` is low, by a two-flop synchronizer of their
-AND on ``reg_clk``.
+while ``rst_n`` or ``reg_rst_n`` is low: each pin has a two-flop synchronizer
+on ``reg_clk``, and their outputs are ANDed.
 
 Minimum reset lengths:
 
