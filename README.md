@@ -86,5 +86,7 @@ the flow through global placement of the partition, `signoff run --early` on
 every level and the floorplan check. `make signoff` rebuilds every level and
 runs the full sign-off; it takes hours and runs outside CI.
 
-Figures in this file come from the commit that adds them and the run records
-in `runs/`.
+The partition figures were measured on the RTL of commit `fa9ec00`, the top's
+placement on that of commit `7408916`, and the bench figures on commit
+`c8ce6c7`; the RTL has changed since only in its assertions. The run records
+in `runs/` give each run's details.
