@@ -13,7 +13,16 @@ SETTINGS = flow/kit.tcl flow/$(NAME)/settings.tcl\#CONSTRAINTS flow/$(NAME)/sett
 SDC := $(wildcard constraints/$(NAME).*.sdc)
 ABSTRACT := build/dde_partition/abstract
 ABSTRACT_VIEWS := $(ABSTRACT)/dde_partition.lef $(ABSTRACT)/dde_partition_SS.lib $(ABSTRACT)/dde_partition_TT.lib $(ABSTRACT)/dde_partition_FF.lib
-LEVEL_INPUTS := $(if $(filter sprat_dde,$(NAME)),$(ABSTRACT_VIEWS))
+# The top is built on the routed partition's views. PARTITION_VIEWS=$(ABSTRACT) puts
+# the placed abstract in their place, for early checks; LEVEL_BUILD=0 uses the views as
+# they stand, without making the partition first.
+export PARTITION_VIEWS ?= build/dde_partition/views
+LEVEL_BUILD ?= 1
+LEVEL_VIEWS := $(foreach view,dde_partition.lef dde_partition_SS.lib dde_partition_TT.lib dde_partition_FF.lib,$(PARTITION_VIEWS)/$(view))
+LEVEL_INPUTS := $(if $(filter sprat_dde,$(NAME)),$(LEVEL_VIEWS))
+# The floorplan and the grid read only the partition's outline, pins and obstructions.
+LEVEL_OUTLINE := $(if $(filter sprat_dde,$(NAME)),$(PARTITION_VIEWS)/dde_partition.lef)
+LEVEL_TARGET := $(if $(filter $(ABSTRACT),$(PARTITION_VIEWS)),abstract,views)
 # The stage scripts stop on an unmatched SDC name, an unconstrained endpoint, an illegal
 # macro or an unconnected supply. An error that a tool only prints stops a stage too.
 CHECKED := --fail-on '^\[ERROR'
@@ -64,15 +73,15 @@ synth: kit
 	  --inputs $(RTL) flow/synth.tcl $(call SETTINGS,SYNTHESIS) --outputs $(BUILD)/1_synth.v \
 	  -- yosys -c flow/synth.tcl
 
-floorplan: synth $(if $(LEVEL_INPUTS),level-views)
+floorplan: synth $(if $(and $(LEVEL_INPUTS),$(filter 1,$(LEVEL_BUILD))),level-views)
 	$(STAGE) --stamp $(BUILD)/2_floorplan.stamp --log $(BUILD)/logs/2_floorplan.log $(CHECKED) \
-	  --inputs $(BUILD)/1_synth.v flow/load.tcl flow/scan_swap.tcl flow/$(NAME)/floorplan.tcl $(call SETTINGS,FLOORPLAN) $(SDC) $(LEVEL_INPUTS) \
+	  --inputs $(BUILD)/1_synth.v flow/load.tcl flow/scan_swap.tcl flow/$(NAME)/floorplan.tcl $(call SETTINGS,FLOORPLAN) $(SDC) $(LEVEL_OUTLINE) \
 	  --outputs $(BUILD)/2_floorplan.odb \
 	  -- $(OPENROAD) flow/$(NAME)/floorplan.tcl
 
 pdn: floorplan
 	$(STAGE) --stamp $(BUILD)/3_pdn.stamp --log $(BUILD)/logs/3_pdn.log $(CHECKED) \
-	  --inputs $(BUILD)/2_floorplan.odb flow/load.tcl flow/$(NAME)/pdn.tcl $(call SETTINGS,PDN) $(LEVEL_INPUTS) \
+	  --inputs $(BUILD)/2_floorplan.odb flow/load.tcl flow/$(NAME)/pdn.tcl $(call SETTINGS,PDN) $(LEVEL_OUTLINE) \
 	  --outputs $(BUILD)/3_pdn.odb \
 	  -- $(OPENROAD) flow/$(NAME)/pdn.tcl
 
@@ -82,9 +91,9 @@ place: pdn
 	  --outputs $(BUILD)/4_place.odb $(BUILD)/reports/4_place_timing.txt \
 	  -- $(OPENROAD) flow/place.tcl
 
-# The top places the partition's abstract, written from its placed database.
+# The top places the partition's views.
 level-views:
-	$(MAKE) abstract NAME=dde_partition
+	$(MAKE) $(LEVEL_TARGET) NAME=dde_partition
 
 abstract: place
 	$(STAGE) --stamp $(ABSTRACT)/abstract.stamp --log $(BUILD)/logs/5_abstract.log \
@@ -108,7 +117,7 @@ EARLY_TOP ?= build/sprat_dde/1_synth.v
 
 early:
 	signoff run signoff/dde_partition.toml -j $(SIGNOFF_CORES) --early build/dde_partition/4_place.odb
-	signoff run signoff/sprat_dde.toml -j $(SIGNOFF_CORES) --early $(EARLY_TOP)
+	signoff run signoff/sprat_dde.toml -j $(SIGNOFF_CORES) --early $(EARLY_TOP) -D partition_views=$(PARTITION_VIEWS)
 
 check-floorplan:
 	python3 scripts/check_floorplan.py $(NAME)
@@ -127,7 +136,7 @@ ci:
 	  target=$${step%%,*}; level=$${step#*,}; \
 	  if [ "$$level" = "$$step" ]; then level=$(NAME); fi; \
 	  echo "== $$target $$level"; \
-	  if $(MAKE) --no-print-directory $$target NAME=$$level; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$target NAME=$$level PARTITION_VIEWS=$(ABSTRACT); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== failed: $$target $$level"; fi; \
 	done; \
 	echo "ci steps took $$(( $$(date +%s) - started )) s"; \

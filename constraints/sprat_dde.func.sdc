@@ -35,11 +35,14 @@ set_output_delay {*}$register_clock -max 4000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # SCAN OUTPUTS
-# Chains 0 to 46 end on clk flops and chain 47 on reg_clk flops. In function the chain
-# outputs carry register values, with the budgets of the other outputs of their clock.
+# Chains 0 to 46 and 48 to 51 end on clk flops and chain 47 on reg_clk flops. In
+# function the chain outputs carry register values, with the budgets of the other
+# outputs of their clock.
 set core_scan_out {}
-for {set chain 0} {$chain < 47} {incr chain} {
-  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+for {set chain 0} {$chain < 52} {incr chain} {
+  if {$chain != 47} {
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+  }
 }
 set_output_delay {*}$core_clock -max 500 $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out

@@ -17,9 +17,11 @@ set register_clock [at_mean_arrival reg_clk]
 # CLK PORTS
 set core_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser* m_axis_tready}]
 set core_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser*}]
-for {set chain 0} {$chain < 47} {incr chain} {
-  lappend core_inputs [get_ports "scan_in\[$chain\]"]
-  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+for {set chain 0} {$chain < 52} {incr chain} {
+  if {$chain != 47} {
+    lappend core_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_outputs [get_ports "scan_out\[$chain\]"]
+  }
 }
 set_input_delay {*}$core_clock -max 4000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs

@@ -270,3 +270,44 @@ Review of the second reading's fixes
      - minor
      - Corrected in the interface and the specification.
      - ``regs``.
+
+Review of the wider scan interface
+----------------------------------
+
+The top's ``clk`` domain held 11,118 scan flops in 15 chains of 741 or 742,
+over the 700-flop limit. The scan ports were widened from 48 to 52 bits, and
+chains 48 to 51 joined the ``clk`` domain (19 chains of 585 or 586). The
+change was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - No test shifts a pattern through any chain, so a chain broken by a
+       clock gate that stays shut in shift, or by a wrong inversion, would
+       pass the structural trace of the floorplan check.
+     - moderate
+     - A scan shift simulation of the final netlists of both levels.
+     - Scan shift simulation, run by ``make signoff``.
+   * - With port 51 left out of the chain list, the stitcher cut 18 chains of
+       617 or 618 flops and the floorplan check passed, while ``scan_in[51]``
+       stayed unconnected against the interface.
+     - minor
+     - The floorplan check requires every scan port index, those of the
+       partitions and the listed chains, exactly once.
+     - ``scripts/check_floorplan.py`` (scan ports).
+   * - The heads of chains 48 to 51 are sample link registers behind clock
+       gates, 15 to 22 um from their chain inputs, the pattern of the
+       partition's short shift hold.
+     - minor
+     - Two delay buffers after each scan input's port buffer, at both levels.
+     - Sign-off shift hold of the routed top.
+   * - A lint waiver and the sign-off configuration's comment on the chain
+       output budgets described the old ports.
+     - minor
+     - Corrected.
+     - Verilator lint.

@@ -32,12 +32,13 @@ port                  dir   width  clock      use
 ``reg_ack``           out   1      ``reg_clk``
 ``reg_rdata``         out   32     ``reg_clk`` valid while ``reg_ack`` is 1 after a read
 ``scan_en``           in    1                 1 in ``shift``
-``scan_in``           in    48                chain inputs
-``scan_out``          out   48                chain outputs
+``scan_in``           in    52                chain inputs
+``scan_out``          out   52                chain outputs
 ====================  ====  =====  =========  ===========================================
 
-Scan chains 8p to 8p + 7 belong to partition ``p``, chains 32 to 46 to the
-top's ``clk`` domain and chain 47 to its ``reg_clk`` domain. The RTL declares
+Scan chains 8p to 8p + 7 belong to partition ``p``, chains 32 to 46 and 48
+to 51 (19 chains) to the top's ``clk`` domain and chain 47 to its ``reg_clk``
+domain. The RTL declares
 the ports; the chains are stitched in layout.
 
 Sample input

@@ -7,8 +7,12 @@ ROUTING_SETTINGS := 'flow/$(NAME)/settings.tcl\#ROUTING'
 FINAL_SETTINGS := 'flow/$(NAME)/settings.tcl\#FINAL'
 KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
-  $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef
+  $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef $(PLATFORM)/lef/fakeram7_256x256.lef
 KIT_GDS := $(foreach tag,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+# The top streams the routed partition's GDS into each of its instances.
+PARTITION_GDS := build/dde_partition/6_final.gds
+LEVEL_LEFS := $(if $(filter sprat_dde,$(NAME)),$(PARTITION_VIEWS)/dde_partition.lef)
+LEVEL_GDS := $(if $(filter sprat_dde,$(NAME)),$(PARTITION_GDS))
 PYTHON_EXE ?= python3
 
 .PHONY: cts route eco eco-hold final views check-clock-tree check-clock-tree-fails signoff-partition
@@ -25,14 +29,14 @@ endef
 
 cts: place
 	$(STAGE) --stamp $(BUILD)/5_cts.stamp --log $(BUILD)/logs/5_cts.log $(CHECKED) \
-	  --inputs $(BUILD)/4_place.odb flow/corners.tcl flow/cts.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(SDC) \
+	  --inputs $(LEVEL_INPUTS) $(BUILD)/4_place.odb flow/corners.tcl flow/cts.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(SDC) \
 	  --outputs $(BUILD)/5_cts.odb \
 	  -- $(OPENROAD) flow/cts.tcl
 	$(call stage_reports,5_cts)
 
 route: cts
 	$(STAGE) --stamp $(BUILD)/6_route.stamp --log $(BUILD)/logs/6_route.log $(CHECKED) \
-	  --inputs $(BUILD)/5_cts.odb flow/corners.tcl flow/route.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(ROUTING_SETTINGS) $(SDC) \
+	  --inputs $(LEVEL_INPUTS) $(BUILD)/5_cts.odb flow/corners.tcl flow/route.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(ROUTING_SETTINGS) $(SDC) \
 	  --outputs $(BUILD)/6_route.odb \
 	  -- $(OPENROAD) flow/route.tcl
 	$(call stage_reports,6_route)
@@ -40,14 +44,14 @@ route: cts
 # Hold is repaired again on the extracted routing, and the block is routed afresh.
 eco: route
 	$(STAGE) --stamp $(BUILD)/6_eco.stamp --log $(BUILD)/logs/6_eco.log $(CHECKED) \
-	  --inputs $(BUILD)/6_route.odb flow/corners.tcl flow/eco.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(ROUTING_SETTINGS) $(SDC) \
+	  --inputs $(LEVEL_INPUTS) $(BUILD)/6_route.odb flow/corners.tcl flow/eco.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(ROUTING_SETTINGS) $(SDC) \
 	  --outputs $(BUILD)/6_eco.odb \
 	  -- $(OPENROAD) flow/eco.tcl
 
 # The few hold misses that the fresh routing leaves get delay buffers, routed incrementally.
 eco-hold: eco
 	$(STAGE) --stamp $(BUILD)/6_eco_hold.stamp --log $(BUILD)/logs/6_eco_hold.log $(CHECKED) \
-	  --inputs $(BUILD)/6_eco.odb flow/corners.tcl flow/eco_hold.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(ROUTING_SETTINGS) $(SDC) \
+	  --inputs $(LEVEL_INPUTS) $(BUILD)/6_eco.odb flow/corners.tcl flow/eco_hold.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(ROUTING_SETTINGS) $(SDC) \
 	  --outputs $(BUILD)/6_eco_hold.odb \
 	  -- $(OPENROAD) flow/eco_hold.tcl
 
@@ -55,11 +59,12 @@ eco-hold: eco
 # so its cells stay empty and are read as black boxes.
 final: eco-hold
 	$(STAGE) --stamp $(BUILD)/6_final.stamp --log $(BUILD)/logs/6_final.log $(CHECKED) \
-	  --inputs $(BUILD)/6_eco_hold.odb flow/load.tcl flow/final.tcl scripts/flow_gds.py $(FINAL_SETTINGS) \
+	  --inputs $(LEVEL_INPUTS) $(LEVEL_GDS) $(BUILD)/6_eco_hold.odb flow/load.tcl flow/final.tcl scripts/flow_gds.py $(FINAL_SETTINGS) \
 	  --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds \
 	  -- sh -c '$(OPENROAD) flow/final.tcl && \
 	    $(PYTHON_EXE) scripts/flow_gds.py $(BUILD)/6_final.def $(NAME) $(BUILD)/6_final.gds \
-	      --lyt $(KLAYOUT_TECH) --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty "fakeram.*"'
+	      --lyt $(KLAYOUT_TECH) --lef $(KIT_LEFS) $(LEVEL_LEFS) --gds $(KIT_GDS) --allow-empty "fakeram.*" \
+	      $(if $(LEVEL_GDS),--block-gds dde_partition=$(LEVEL_GDS))'
 	$(call stage_reports,6_final)
 
 views: final

@@ -8,10 +8,11 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, whose arrival drifts
 # from the registers'. Their clock pins are taken off before the tree and hung on the
-# register tree after it.
+# register tree after it. A hardened partition stays on the tree, which reads its clock
+# latency from its timing view.
 set sram_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[lsearch -exact $sram_macros [[$inst getMaster] getName]] >= 0} {
     set pin [$inst findITerm clk]
     lappend sram_pins $pin
     $pin disconnect
@@ -32,6 +33,15 @@ proc driver_of {net} {
     }
   }
   return ""
+}
+
+# The port buffer that a port's net drives.
+proc driver_of_load {net} {
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    error "[$net getName] has [llength $loads] loads, not one port buffer"
+  }
+  return [[lindex $loads 0] getInst]
 }
 
 proc free_running {net} {
@@ -175,6 +185,46 @@ read_constraints $sdc_func
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_skew > $build/reports/5_cts_skew_before_repair.txt
+
+# SCAN INPUT HOLD
+# The flow can't time the scan inputs into chain heads behind a clock gate: function
+# holds scan_in by case analysis, and with scan_en at 1 the gates pass no edge in
+# OpenSTA. Sign-off found those heads short of hold in shift, so each scan input gets
+# the delay buffers of scan_input_delay_buffers after its port buffer. Shift's setup
+# budget on these paths is several nanoseconds.
+if {[info exists scan_input_delay_buffers]} {
+  set index 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+      continue
+    }
+    set previous [driver_of_load [$bterm getNet]]
+    foreach cell $scan_input_delay_buffers {
+      set net [[$previous findITerm Y] getNet]
+      set master [[ord::get_db] findMaster $cell]
+      if {$master eq "NULL"} {
+        error "scan_input_delay_buffers: no cell $cell"
+      }
+      set buffer [odb::dbInst_create $block $master scan_in_delay_$index]
+      set delayed [odb::dbNet_create $block scan_in_delay_net_$index]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $delayed
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      $buffer setLocation {*}[$previous getLocation]
+      $buffer setPlacementStatus PLACED
+      set previous $buffer
+      incr index
+    }
+  }
+  global_connect
+  puts "Inserted $index scan input delay buffers"
+}
+estimate_parasitics -placement
 
 # REPAIR
 repair_design

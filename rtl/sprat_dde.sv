@@ -27,8 +27,8 @@ module sprat_dde #(
   output logic [31:0] reg_rdata,
 
   input  logic        scan_en,
-  input  logic [47:0] scan_in,
-  output logic [47:0] scan_out
+  input  logic [51:0] scan_in,
+  output logic [51:0] scan_out
 );
 
   // RESETS
@@ -430,6 +430,6 @@ module sprat_dde #(
   );
 
   // The top's own chains are stitched in layout.
-  assign scan_out[47:32] = '0;
+  assign scan_out[51:32] = '0;
 
 endmodule

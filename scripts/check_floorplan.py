@@ -454,6 +454,28 @@ def check_scan(checks, block, settings):
     if loose:
         problems.append(f"{len(loose)} scan flops on no chain, such as {loose[0]}")
     checks.judge("scan/chains", problems, f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+    check_scan_ports(checks, block, chains)
+
+
+def check_scan_ports(checks, block, chains):
+    """Every chain port is listed once, or passes into a hardened block."""
+    listed = [int(port) for ports in chains[1::2] for port in ports.split()]
+    problems = [f"port {port} is listed twice" for port in sorted(set(listed)) if listed.count(port) > 1]
+    ports = {}
+    for bterm in block.getBTerms():
+        match = re.fullmatch(r"scan_(in|out)\[(\d+)\]", bterm.getName())
+        if match:
+            ports.setdefault(int(match.group(2)), {})[match.group(1)] = bterm
+    for index in sorted(set(listed) - set(ports)):
+        problems.append(f"chain {index} has no scan_in and scan_out ports")
+    for index in sorted(set(ports) - set(listed)):
+        pair = ports[index]
+        net = pair["in"].getNet() if "in" in pair else None
+        blocks = {iterm.getInst().getName() for one in (reached(net) if net else []) for iterm in one.getITerms()
+                  if iterm.getInst().getMaster().isBlock() and iterm.isInputSignal()}
+        if not blocks:
+            problems.append(f"scan_in[{index}] is on no listed chain and enters no hardened block")
+    checks.judge("scan/ports", problems, f"{len(ports)} chain ports, {len(listed)} on the level's own chains")
 
 
 def reached(net):

@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--gds", nargs="+", required=True)
     parser.add_argument("--allow-empty", default="", help="cells that may have no layout (black boxes)")
+    parser.add_argument("--block-gds", nargs="*", default=[], metavar="CELL=GDS",
+                        help="hardened blocks, each with its own GDS")
     args = parser.parse_args()
 
     # The .lyt names its LEF relative to the DEF's folder, so a DEF elsewhere loses its
@@ -39,8 +41,30 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+    kit_cells = set()
     for path in args.gds:
         layout.read(path)
+        kit_cells.update(cell.name for cell in layout.each_cell())
+
+    # A block's GDS carries its own via cells, whose names can clash with the top's. They
+    # are renamed after the block before it is read over its empty cell. Its kit cells
+    # equal the kit's own, so they may overwrite them.
+    for entry in args.block_gds:
+        name, path = entry.split("=", 1)
+        if layout.cell(name) is None:
+            sys.exit(f"{args.defin} has no instance of the block {name}")
+        block = db.Layout()
+        block.read(path)
+        if block.cell(name) is None:
+            sys.exit(f"{path} has no cell {name}")
+        for cell in block.each_cell():
+            if cell.name != name and cell.name not in kit_cells:
+                cell.name = f"{name}_{cell.name}"
+        renamed = os.path.join(os.path.dirname(os.path.abspath(args.out)), f"{name}_renamed.gds")
+        block.write(renamed)
+        overwrite = db.LoadLayoutOptions()
+        overwrite.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+        layout.read(renamed, overwrite)
 
     merged = db.Layout()
     merged.dbu = layout.dbu

@@ -1,6 +1,10 @@
 include = ["signoff/sprat_dde.limits.toml", "signoff/sprat_dde.bumps.toml"]
 design = "designs/sprat_dde.json"
 
+# The routed partition's views; early checks may name its placed abstract instead.
+[vars]
+partition_views = "build/dde_partition/views"
+
 [files]
 synth = "build/sprat_dde/1_synth.v"
 odb = "build/sprat_dde/6_final.odb"
@@ -27,13 +31,13 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "dde_partition"
-lef = "build/dde_partition/abstract/dde_partition.lef"
+lef = "$partition_views/dde_partition.lef"
 gds = "build/dde_partition/6_final.gds"
-lib = { slow = "build/dde_partition/abstract/dde_partition_SS.lib", typical = "build/dde_partition/abstract/dde_partition_TT.lib", fast = "build/dde_partition/abstract/dde_partition_FF.lib" }
+lib = { slow = "$partition_views/dde_partition_SS.lib", typical = "$partition_views/dde_partition_TT.lib", fast = "$partition_views/dde_partition_FF.lib" }
 
 # SCAN PORT BUDGETS
-# In function the chain outputs carry register values, with the budget of the sample
-# port. The chain inputs are held low by case analysis there.
+# In function the chain outputs carry register values, with the budgets of the other
+# outputs of their clock. The chain inputs are held low by case analysis there.
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]

@@ -88,7 +88,7 @@ module sprat_dde_tb;
   logic [31:0] reg_wdata = '0;
   logic        reg_ack;
   logic [31:0] reg_rdata;
-  logic [47:0] scan_out;
+  logic [51:0] scan_out;
 
   sprat_dde dut (
     .clk           (clk),
@@ -112,7 +112,7 @@ module sprat_dde_tb;
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .scan_en       (1'b0),
-    .scan_in       (48'd0),
+    .scan_in       (52'd0),
     .scan_out      (scan_out)
   );
 
@@ -338,6 +338,228 @@ module sprat_dde_tb;
       fail($sformatf("vector files disagree: %0d CORE_RESET records against %0d EPOCH records", stim_resets, expect_epochs - 1));
     for (int e = 0; e < expect_epochs; e++)
       $display("epoch %0d: %0d candidate(s), %0d block(s) in the first", e, candidate_count[e], candidate_length[e][0]);
+  endtask
+
+  // CONSTANT LEVELS
+  // Every coarse channel carries one constant complex sample. The forward transform then holds
+  // it in bin 0 exactly and leaves every other bin at exactly zero, and bin 0 takes the chirp
+  // coefficient (32767, 0) whatever the setting, so only fine channel 4 (rows 8c + 3) carries
+  // power. The bench builds the stimulus and works out every output sum itself.
+  localparam int LEVEL_EPOCHS = 2;
+  localparam int KEPT         = 48;
+  localparam int TREE_LENGTH  = 111;
+
+  int level_blocks [LEVEL_EPOCHS] = '{3, 1};
+  int level_shift [LEVEL_EPOCHS]  = '{11, 16};   // bits 0, 1 and 3, then bit 4, beside the 6 of the other runs
+  int level_real [8] = '{-32768, -32768,      0,  20001, -16512, 12345, -1, -24000};
+  int level_imag [8] = '{-32768,      0, -20000, -12345,   9000, 23456,  1, -20000};
+  int level_power [8][KEPT];       // kept powers of fine channel 4, by coarse channel
+  int stim_count = 0;
+  int expect_count = 0;
+
+  function automatic longint round_shift(input longint value, input int shift);
+    return (value + (longint'(1) << (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint saturate16(input longint value);
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return value;
+  endfunction
+
+  function automatic int bitrev6(input int value);
+    int result;
+    result = 0;
+    for (int b = 0; b < 6; b++)
+      result = (result << 1) | ((value >> b) & 1);
+    return result;
+  endfunction
+
+  // Fine channel 4 starts the inverse passes with a single bin at local position 0, so every
+  // butterfly with a nonzero difference has twiddle index 0, conj(T[0]) = (32767, 0).
+  task automatic level_fine_powers(input int channel, input int real_part, input int imag_part, input int shift);
+    longint fine_real [64];
+    longint fine_imag [64];
+    longint a_real;
+    longint a_imag;
+    longint difference_real;
+    longint difference_imag;
+    longint power;
+    int     position;
+
+    for (int l = 0; l < 64; l++) begin
+      fine_real[l] = 0;
+      fine_imag[l] = 0;
+    end
+    fine_real[0] = saturate16(round_shift(longint'(real_part) * 32767, 16));
+    fine_imag[0] = saturate16(round_shift(longint'(imag_part) * 32767, 16));
+
+    for (int span = 32; span >= 1; span = span / 2) begin
+      for (int l = 0; l < 64; l++) begin
+        if ((l & span) == 0) begin
+          a_real = fine_real[l];
+          a_imag = fine_imag[l];
+          difference_real = a_real - fine_real[l + span];
+          difference_imag = a_imag - fine_imag[l + span];
+          if ((difference_real != 0 || difference_imag != 0) && l % span != 0)
+            fail($sformatf("constant levels: bench model reached twiddle index %0d", l % span));
+          fine_real[l] = round_shift(a_real + fine_real[l + span], 1);
+          fine_imag[l] = round_shift(a_imag + fine_imag[l + span], 1);
+          fine_real[l + span] = saturate16(round_shift(difference_real * 32767, 16));
+          fine_imag[l + span] = saturate16(round_shift(difference_imag * 32767, 16));
+        end
+      end
+    end
+
+    // fine sample n sits at position bitrev6(n)
+    for (int j = 0; j < KEPT; j++) begin
+      position = bitrev6(j + 8);
+      power = (fine_real[position] * fine_real[position] + fine_imag[position] * fine_imag[position]) >> shift;
+      level_power[channel][j] = (power > 255) ? 255 : int'(power);
+    end
+  endtask
+
+  // Sums of sub-band block B (from 1 after the reset) for one DM block, by the tree's rules.
+  task automatic level_sums(input int block, input int offsets [8], output int sums [64][KEPT]);
+    int rows [64][TREE_LENGTH];
+    int joined [64][TREE_LENGTH];
+    int sample;
+    int span;
+    int length;
+    int trial;
+    int half;
+    int first;
+    int second;
+
+    for (int r = 0; r < 64; r++) begin
+      for (int t = 0; t < TREE_LENGTH; t++) begin
+        sample = KEPT * block - 1 - 127 + offsets[r / 8] + t;
+        rows[r][t] = (sample < 0 || r % 8 != 3) ? 0 : level_power[r / 8][sample % KEPT];
+      end
+    end
+
+    for (int pass = 1; pass <= 6; pass++) begin
+      span = 1 << pass;
+      length = 112 - span;
+      for (int r = 0; r < 64; r++) begin
+        trial = r % span;
+        half = trial >> 1;
+        first = (r / span) * span + half;
+        second = first + span / 2;
+        for (int t = 0; t < TREE_LENGTH; t++) begin
+          if (t >= length)
+            joined[r][t] = 0;
+          else if (pass == 6)
+            joined[r][t] = (rows[first][t] + rows[second][t + trial - half]) << 5;
+          else
+            joined[r][t] = (rows[first][t] + rows[second][t + trial - half] + 1) >> 1;
+        end
+      end
+      rows = joined;
+    end
+
+    for (int d = 0; d < 64; d++)
+      for (int t = 0; t < KEPT; t++)
+        sums[d][t] = rows[d][t];
+  endtask
+
+  task automatic put_stimulus(input logic [7:0] kind, input logic [7:0] aux, input logic [63:0] payload);
+    stim_mem[stim_count] = {kind, aux, payload};
+    stim_count++;
+  endtask
+
+  task automatic put_expected(input logic [7:0] kind, input logic [7:0] aux, input logic [63:0] payload);
+    expect_mem[expect_count] = {kind, aux, payload};
+    expect_count++;
+  endtask
+
+  task automatic put_write(input logic [15:0] address, input logic [31:0] data);
+    put_stimulus(KIND_WRITE, 8'd0, {16'd0, address, data});
+  endtask
+
+  task automatic put_segment(input logic [2:0] channel, input logic [63:0] data, input bit random_data);
+    put_stimulus(KIND_SEGMENT, {5'd0, channel}, {39'd0, 9'(SEGMENT_BEATS), 7'd0, 9'(SEGMENT_BEATS)});
+    for (int w = 0; w < SEGMENT_BEATS; w++)
+      put_stimulus(KIND_BEAT, 8'd0, random_data ? {$urandom, $urandom} : data);
+  endtask
+
+  // One epoch: the register setup, the segment that the reset discards, the sub-band blocks
+  // and their expected output. Channel c takes level (c + 4 * epoch) mod 8.
+  task automatic add_level_epoch(input int epoch);
+    int          offsets [4][8];
+    int          sums [64][KEPT];
+    int          level;
+    logic [31:0] field;
+    logic [15:0] real_bits;
+    logic [15:0] imag_bits;
+    logic [63:0] beat;
+
+    for (int c = 0; c < 8; c++) begin
+      level = (c + 4 * epoch) % 8;
+      level_fine_powers(c, level_real[level], level_imag[level], level_shift[epoch]);
+    end
+
+    // registers
+    for (int c = 0; c < 8; c++)
+      put_write(ADDR_CHAN_C2 + 16'(4 * c), $urandom);
+    for (int c = 0; c < 8; c++)
+      put_write(ADDR_CHAN_C3 + 16'(4 * c), $urandom);
+    put_write(ADDR_DET_SHIFT, 32'(level_shift[epoch]));
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 8; c++) begin
+        field = $urandom_range(0, 31);
+        offsets[k][c] = (field > OFFSET_LIMIT) ? OFFSET_LIMIT : int'(field);
+      end
+      put_write(ADDR_OFFSET + 16'(8 * k), {12'd0, 5'(offsets[k][3]), 5'(offsets[k][2]), 5'(offsets[k][1]), 5'(offsets[k][0])});
+      put_write(ADDR_OFFSET + 16'(8 * k + 4), {12'd0, 5'(offsets[k][7]), 5'(offsets[k][6]), 5'(offsets[k][5]), 5'(offsets[k][4])});
+    end
+    for (int k = 0; k < 4; k++)
+      put_write(ADDR_DM_CONST + 16'(4 * k), $urandom);
+    put_write(ADDR_CONTROL, 32'h1);
+
+    // input
+    put_segment(3'd7, '0, 1'b1);
+    for (int block = 1; block <= level_blocks[epoch]; block++) begin
+      for (int c = 0; c < 8; c++) begin
+        level = (c + 4 * epoch) % 8;
+        real_bits = 16'(level_real[level]);
+        imag_bits = 16'(level_imag[level]);
+        beat = {imag_bits, real_bits, imag_bits, real_bits};
+        put_segment(3'(c), beat, 1'b0);
+      end
+    end
+
+    // expected output, marked for the two blocks whose history reaches back before the reset
+    for (int block = 1; block <= level_blocks[epoch]; block++) begin
+      for (int k = 0; k < 4; k++) begin
+        level_sums(block, offsets[k], sums);
+        put_expected(KIND_BLOCK, 8'(k), {63'd0, block <= 2});
+        for (int d = 0; d < 64; d++)
+          for (int i = 0; i < 12; i++)
+            put_expected(KIND_OUT_BEAT, 8'd0, {16'(sums[d][4 * i + 3]), 16'(sums[d][4 * i + 2]),
+                                              16'(sums[d][4 * i + 1]), 16'(sums[d][4 * i])});
+      end
+    end
+  endtask
+
+  task automatic build_level_case();
+    for (int i = 0; i < STIM_DEPTH; i++)
+      stim_mem[i] = '0;
+    for (int i = 0; i < EXPECT_DEPTH; i++)
+      expect_mem[i] = '0;
+    for (int epoch = 0; epoch < LEVEL_EPOCHS; epoch++) begin
+      if (epoch > 0) begin
+        put_stimulus(KIND_WAIT_DRAIN, 8'd0, 64'd0);
+        put_stimulus(KIND_CORE_RESET, 8'd0, 64'd0);
+        put_expected(KIND_EPOCH, 8'd0, 64'd0);
+      end
+      add_level_epoch(epoch);
+    end
+    put_stimulus(KIND_END, 8'd0, 64'd0);
+    put_expected(KIND_END, 8'd0, 64'd0);
+    $display("constant levels: %0d stimulus and %0d expected records built", stim_count, expect_count);
   endtask
 
   // OUTPUT CHECK
@@ -1355,6 +1577,7 @@ module sprat_dde_tb;
       end
       "stall":
         ready_mode = READY_STALL;
+      "levels",
       "reset_core",
       "reset_reg",
       "reset_both",
@@ -1375,7 +1598,10 @@ module sprat_dde_tb;
     shadow_reset();
     input_idle_junk();
     host_idle_junk();
-    load_vectors();
+    if (test_name == "levels")
+      build_level_case();
+    else
+      load_vectors();
     parse_expected();
 
     // power-up reset

@@ -11,12 +11,13 @@ set block_libs {}
 set clock_period 1000
 
 # FLOORPLAN
-# The width is fixed by the top: two partitions and a 6.048 um channel make 216 um, a
-# whole number of 10.8 um M7 strap periods, and the die keeps its 1.6:1 shape with the
-# 84 um SRAMs in the spine. The height follows the netlist so that cells, taps and
-# macros fill 52% of the core once placed, with placement_growth for the buffers and
-# resizing that placement adds.
-set die_width 209.952
+# The width is fixed by the top: a partition and the 6.048 um channel make 226.8 um, a
+# whole number of 10.8 um M7 strap periods. The die keeps its 1.6:1 shape, so a wider
+# and flatter partition gives a taller spine: at this width the strips above and below
+# the 84 um SRAMs are 23 um each, where 12 um overflowed in global routing. The height
+# follows the netlist so that cells, taps and macros fill 52% of the core once placed,
+# with placement_growth for the buffers and resizing that placement adds.
+set die_width 220.752
 set core_margin_x 1.08
 set core_margin_y 0.54
 set target_utilization 0.52
@@ -88,6 +89,9 @@ set clock_cluster_diameter 40
 set sram_clock_lift 1
 set gate_balance_step 10
 set gate_balance_buffer BUFx2_ASAP7_75t_L
+# Two RVT buffers after each scan input's port buffer: sign-off's shift mode read the
+# chain heads behind the detector's gate 8.7 ps short of hold at TT.
+set scan_input_delay_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set setup_margin 20
 set hold_margin 10
 

@@ -8,8 +8,14 @@ set cell_flavours {LVT RVT SLVT}
 set synthesis_flavours {LVT RVT}
 set sram_macros {fakeram7_256x256 fakeram_256x64 fakeram7_256x32}
 set synthesis_blackboxes {dde_partition}
-set block_lefs {build/dde_partition/abstract/dde_partition.lef}
-set block_libs {build/dde_partition/abstract/dde_partition_@.lib}
+# The routed partition's views, or its placed abstract where PARTITION_VIEWS names that
+# folder (the test command places nothing at the top).
+set partition_views build/dde_partition/views
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set partition_views $::env(PARTITION_VIEWS)
+}
+set block_lefs [list $partition_views/dde_partition.lef]
+set block_libs [list $partition_views/dde_partition_@.lib]
 set clock_period 1000
 
 # FLOORPLAN
@@ -87,5 +93,34 @@ set clock_layers {M4 M7}
 
 # Chains by clock root, each at most 700 flops, stitched through bands of 5.4 um. The
 # partitions' chains 0 to 31 pass through the partitions.
-set scan_chains {clk {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46} reg_clk {47}}
+set scan_chains {clk {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 48 49 50 51} reg_clk {47}}
 set scan_band 5.4
+
+# CLOCK TREE
+# As in the partition. The partitions stay on the tree, which reads their clock latency
+# (the max_clock_tree_path of their timing views) and clocks their pins that much early.
+set clock_rc_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set sram_clock_lift 1
+set gate_balance_step 10
+set gate_balance_buffer BUFx2_ASAP7_75t_L
+# Chain heads lie behind clock gates near their inputs, as in the partition.
+set scan_input_delay_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set setup_margin 20
+set hold_margin 10
+
+# ROUTING
+set route_signal_layers {M2 M7}
+set route_adjustment 0.25
+set route_setup_margin 10
+set route_hold_margin 8
+set eco_setup_margin 10
+set eco_hold_margin 10
+set eco_delay_buffer BUFx2_ASAP7_75t_L
+
+# FINAL
+set hold_vt_swaps {}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -20,7 +20,7 @@ module tb_chirp_refill;
   logic        m_axis_tvalid;
   logic        m_axis_tlast;
   logic        m_axis_tuser;
-  logic [47:0] scan_out;
+  logic [51:0] scan_out;
 
   always #(CORE_PERIOD / 2) clk = ~clk;
 
@@ -51,7 +51,7 @@ module tb_chirp_refill;
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .scan_en       (1'b0),
-    .scan_in       (48'd0),
+    .scan_in       (52'd0),
     .scan_out      (scan_out)
   );
 

@@ -24,7 +24,7 @@ module tb_distributor;
   logic        m_axis_tvalid;
   logic        m_axis_tlast;
   logic        m_axis_tuser;
-  logic [47:0] scan_out;
+  logic [51:0] scan_out;
 
   int failures = 0;
 
@@ -57,7 +57,7 @@ module tb_distributor;
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .scan_en       (1'b0),
-    .scan_in       (48'd0),
+    .scan_in       (52'd0),
     .scan_out      (scan_out)
   );
 
