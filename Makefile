@@ -143,6 +143,4 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-signoff:
-	@echo "make signoff runs after routing, clock tree and the hand-off views are in place" && false
 include flow/backend.mk

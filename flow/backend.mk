@@ -15,7 +15,7 @@ LEVEL_LEFS := $(if $(filter sprat_dde,$(NAME)),$(PARTITION_VIEWS)/dde_partition.
 LEVEL_GDS := $(if $(filter sprat_dde,$(NAME)),$(PARTITION_GDS))
 PYTHON_EXE ?= python3
 
-.PHONY: cts route eco eco-hold final views check-clock-tree check-clock-tree-fails signoff-partition
+.PHONY: cts route eco eco-hold final views check-clock-tree check-clock-tree-fails
 
 # One stamped job a stage: SS and FF side by side, func then shift.
 define stage_reports
@@ -83,5 +83,53 @@ check-clock-tree-fails:
 	printf 'pin\tkind\tearly_ps\tlate_ps\n' > $(BUILD)/reports/empty.clock.tsv
 	! python3 scripts/check_clock_tree.py $(BUILD)/reports/empty.clock.tsv
 
-signoff-partition: views
-	signoff run signoff/dde_partition.toml -j $(SIGNOFF_CORES) --out build/sig_partition_full
+# OWN CHECKS OF A LEVEL
+# The netlists of the level and of its hardened blocks, the final one for scan and the
+# synthesised one for the four-state run. Each check has a run on a broken copy that
+# must fail.
+LEVEL_NETLISTS = $(BUILD)/$(1).v $(if $(filter sprat_dde,$(NAME)),build/dde_partition/$(1).v)
+
+.PHONY: scan-shift scan-shift-fails four-state four-state-fails ir-map ir-map-fails flat-timing flat-timing-fails signoff signoff-level level-checks
+
+scan-shift:
+	python3 tests/scan_shift/run.py $(call LEVEL_NETLISTS,6_final) --top $(NAME)
+
+scan-shift-fails:
+	python3 tests/scan_shift/run.py $(call LEVEL_NETLISTS,6_final) --top $(NAME) --selftest
+
+four-state:
+	python3 tests/four_state/run.py $(call LEVEL_NETLISTS,1_synth) --top $(NAME)
+
+four-state-fails:
+	python3 tests/four_state/run.py $(call LEVEL_NETLISTS,1_synth) --top $(NAME) --selftest
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, then the own
+# checks. Every step runs, and the last line counts them, so that one failure hides no
+# other. The sign-off verdict of each level is in build/signoff/NAME/report.json.
+LEVEL_CHECKS := check-floorplan check-floorplan-fails check-clock-tree check-clock-tree-fails \
+  scan-shift scan-shift-fails four-state four-state-fails ir-map ir-map-fails
+SIGNOFF_STEPS := views,dde_partition signoff-level,dde_partition level-checks,dde_partition \
+  final,sprat_dde signoff-level,sprat_dde level-checks,sprat_dde flat-timing,sprat_dde flat-timing-fails,sprat_dde \
+  own-checks,dde_partition
+
+signoff-level: final
+	signoff run signoff/$(NAME).toml -j $(SIGNOFF_CORES)
+
+level-checks:
+	@failed=0; for check in $(LEVEL_CHECKS); do \
+	  echo "== $$check $(NAME)"; \
+	  $(MAKE) --no-print-directory $$check NAME=$(NAME) || { failed=$$((failed + 1)); echo "== failed: $$check $(NAME)"; }; \
+	done; [ $$failed -eq 0 ]
+
+signoff:
+	@passed=0; failed=0; started=$$(date +%s); \
+	for step in $(SIGNOFF_STEPS); do \
+	  target=$${step%%,*}; level=$${step#*,}; \
+	  echo "== $$target $$level"; \
+	  if $(MAKE) --no-print-directory $$target NAME=$$level; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== failed: $$target $$level"; fi; \
+	done; \
+	echo "signoff steps took $$(( $$(date +%s) - started )) s"; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -14,3 +14,5 @@ run,level,stage,synth_cells,placed_cells,utilization,wns_ps,tns_ps,worst_slack_p
 7,dde_partition,cts,20086,,0.54,0,0,18.8,9.4,,,,209.952 x 78.840,03_partition_clock_tree.rst
 8,dde_partition,route,20086,,,0,0,115.0,-17.9,0,0,,209.952 x 78.840,04_partition_route.rst
 9,dde_partition,final,20086,23245,0.544,0,0,34.3,-8.7,0,0,3088,209.952 x 78.840,06_partition_signoff.rst
+10,dde_partition,place,20202,19480,0.524,0,0,91.9,,,,,220.752 x 75.060,07_top_global_route.rst
+7,sprat_dde,place,37927,38529,,0,0,67.2,,0,,,447.552 x 279.720,07_top_global_route.rst
