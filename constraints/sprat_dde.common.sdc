@@ -2,9 +2,10 @@
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The kit's SRAMs come with a typical view only, so they carry a 10% derate each way.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x256]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
+# The kit's SRAMs come with a typical view only, so they carry a 10% derate each way,
+# those inside the partitions too, which flat timing reads.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64 */fakeram7_256x32}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]

@@ -29,7 +29,7 @@ endef
 
 cts: place
 	$(STAGE) --stamp $(BUILD)/5_cts.stamp --log $(BUILD)/logs/5_cts.log $(CHECKED) \
-	  --inputs $(LEVEL_INPUTS) $(BUILD)/4_place.odb flow/corners.tcl flow/cts.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(SDC) \
+	  --inputs $(LEVEL_INPUTS) $(BUILD)/4_place.odb flow/corners.tcl flow/cts.tcl $(if $(LEVEL_INPUTS),flow/cts_partitions.tcl) $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(SDC) \
 	  --outputs $(BUILD)/5_cts.odb \
 	  -- $(OPENROAD) flow/cts.tcl
 	$(call stage_reports,5_cts)
@@ -57,9 +57,13 @@ eco-hold: eco
 
 # The GDS is streamed from the final database's DEF. fakeram has no layout in the kit,
 # so its cells stay empty and are read as black boxes.
-final: eco-hold
-	$(STAGE) --stamp $(BUILD)/6_final.stamp --log $(BUILD)/logs/6_final.log $(CHECKED) \
-	  --inputs $(LEVEL_INPUTS) $(LEVEL_GDS) $(BUILD)/6_eco_hold.odb flow/load.tcl flow/final.tcl scripts/flow_gds.py $(FINAL_SETTINGS) \
+# The top's hold ECO is its last routing: a third routing of the whole top would cost
+# about as much as its first, and its shift hold rests on the scan input buffers.
+LAST_ROUTING := $(if $(filter sprat_dde,$(NAME)),eco,eco_hold)
+
+final: $(subst _,-,$(LAST_ROUTING))
+	FLOW_LAST_ROUTING=6_$(LAST_ROUTING) $(STAGE) --stamp $(BUILD)/6_final.stamp --log $(BUILD)/logs/6_final.log $(CHECKED) \
+	  --inputs $(LEVEL_INPUTS) $(LEVEL_GDS) $(BUILD)/6_$(LAST_ROUTING).odb flow/load.tcl flow/final.tcl scripts/flow_gds.py $(FINAL_SETTINGS) \
 	  --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds \
 	  -- sh -c '$(OPENROAD) flow/final.tcl && \
 	    $(PYTHON_EXE) scripts/flow_gds.py $(BUILD)/6_final.def $(NAME) $(BUILD)/6_final.gds \
@@ -102,6 +106,30 @@ four-state:
 
 four-state-fails:
 	python3 tests/four_state/run.py $(call LEVEL_NETLISTS,1_synth) --top $(NAME) --selftest
+
+# The IR maps are drawn from the level's sign-off run; the pictures are committed.
+ir-map:
+	python3 scripts/ir_map.py build/signoff/$(NAME) $(NAME) runs/ir
+
+ir-map-fails:
+	python3 scripts/ir_map.py --selftest --work build/ir_map_selftest
+
+# Flat timing of the top with the partition's netlist in each copy, from the netlists and
+# parasitics of the two sign-off runs. The broken run reads the partition's parasitics as
+# the top's, which must fail.
+SIGNED_TOP := build/signoff/sprat_dde
+SIGNED_PARTITION := build/signoff/dde_partition
+FLAT_INPUTS = --top-netlist $(SIGNED_TOP)/layout/final.v \
+  --partition-netlist $(SIGNED_PARTITION)/layout/final.v \
+  $(foreach corner,SS FF,--partition-spef $(corner)=$(SIGNED_PARTITION)/parasitics/$(corner).spef)
+
+flat-timing: kit
+	python3 scripts/flat_timing.py --out build/flat_timing --jobs 4 $(FLAT_INPUTS) \
+	  $(foreach corner,SS FF,--top-spef $(corner)=$(SIGNED_TOP)/parasitics/$(corner).spef)
+
+flat-timing-fails: kit
+	! python3 scripts/flat_timing.py --out build/flat_timing_fails --jobs 4 $(FLAT_INPUTS) \
+	  $(foreach corner,SS FF,--top-spef $(corner)=$(SIGNED_PARTITION)/parasitics/$(corner).spef)
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, then the own

@@ -8,13 +8,21 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, whose arrival drifts
 # from the registers'. Their clock pins are taken off before the tree and hung on the
-# register tree after it. A hardened partition stays on the tree, which reads its clock
-# latency from its timing view.
+# register tree after it. A hardened partition's clock pin is taken off as well: with the
+# partitions' latency in their views, the tree builder padded the register tree with
+# delay chains of over a nanosecond. Each partition gets a branch of its own after the
+# tree (see PARTITION BRANCHES).
 set sram_pins {}
+set partition_pins {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $sram_macros [[$inst getMaster] getName]] >= 0} {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $sram_macros $master] >= 0} {
     set pin [$inst findITerm clk]
     lappend sram_pins $pin
+    $pin disconnect
+  } elseif {[lsearch -exact $synthesis_blackboxes $master] >= 0} {
+    set pin [$inst findITerm clk]
+    lappend partition_pins $pin
     $pin disconnect
   }
 }
@@ -152,6 +160,9 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set groups [dict create]
   foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
     set gate [gate_of [[sta::sta_to_db_pin $pin] getNet]]
     set time [get_property $pin arrival_max_rise]
     dict lappend groups $gate $time
@@ -174,6 +185,11 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 close $handle
 detailed_placement
+
+# PARTITION BRANCHES
+if {[llength $partition_pins]} {
+  source flow/cts_partitions.tcl
+}
 unset_propagated_clock [all_clocks]
 
 # CONSTRAINTS AFTER THE TREE

@@ -1,5 +1,5 @@
 source flow/load.tcl
-open_checkpoint $build/6_eco_hold.odb
+open_checkpoint $build/$::env(FLOW_LAST_ROUTING).odb
 set block [ord::get_db_block]
 
 # ORPHANED SCAN OUTPUT NETS

@@ -97,8 +97,13 @@ set scan_chains {clk {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 48 49 50 51} 
 set scan_band 5.4
 
 # CLOCK TREE
-# As in the partition. The partitions stay on the tree, which reads their clock latency
-# (the max_clock_tree_path of their timing views) and clocks their pins that much early.
+# As in the partition. Each partition's clock pin gets a branch from the clock port with
+# a BUFx12f every 60 um, and the top's tree and the partitions are then balanced at the
+# registers in steps of one BUFx4.
+set partition_branch_buffer BUFx12f_ASAP7_75t_L
+set partition_branch_step 60
+set partition_delay_buffer BUFx4_ASAP7_75t_L
+set partition_balance_step 10
 set clock_rc_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
