@@ -61,7 +61,8 @@
       "+test=order",
       "+test=dm_rewrite",
       "+test=pulse",
-      "+test=regs"
+      "+test=regs",
+      "+test=levels"
     ]
   },
   "spec": "doc/spec.rst",

@@ -311,3 +311,28 @@ change was reviewed in the same way.
      - minor
      - Corrected.
      - Verilator lint.
+
+Found by the testbench work
+---------------------------
+
+These faults were found while tests were written for surviving mutants, not by
+a review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ``RUN`` cleared after the refill of chirp bank 1 had started but
+       before that of bank 2: chirp pass 2 waited for bank 2 for as long as
+       ``RUN`` stayed clear, ``STATUS`` read 0xC2 after 30,000 cycles, and
+       software waiting for bit 1 to fall before static writes would wait
+       forever.
+     - serious
+     - While a frame runs, refills of its banks 1 to 3 start without
+       ``RUN``; only the refill of bank 0, which is for the next frame,
+       needs it. The interface says so.
+     - ``levels`` (``RUN`` cleared in mid-frame, ``STATUS`` bit 1 must fall).

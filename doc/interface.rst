@@ -166,7 +166,8 @@ writes. Bits not listed read as 0.
   ``OFFSET_HI`` the staged offsets.
 - Setting ``RUN`` lets frames and chirp refills start. Clearing it stops new
   frames and new refills from starting; a frame or a refill that has started
-  completes. The input keeps taking segments into free partitions, and the
+  completes. A running frame's own refills of banks 1 to 3 still start, since
+  the frame waits for them, so ``STATUS`` bit 1 always falls. The input keeps taking segments into free partitions, and the
   tree and output keep working.
 
 Where requests meet

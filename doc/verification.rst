@@ -330,6 +330,23 @@ Every run is as short as its case allows, because the RTL simulation is slow.
     writes while ``RUN`` is 1, the writes that ``RUN`` does not block, and
     ``ERROR`` cleared by any write.
 
+``levels``
+    A constant complex sample on each coarse channel, different for each
+    channel and including positive values. The forward transform then keeps it
+    in bin 0 and leaves every other bin exactly zero, bin 0 takes the chirp
+    coefficient (32767, 0) under any setting, and only fine channel 4 (rows
+    ``8c + 3``) carries power. The bench builds this run's stimulus itself and
+    works out every output sum with its own short model of the inverse passes,
+    the detector and the tree, so the run has no vector files. The settings
+    are random apart from ``DET_SHIFT``, which is 11 in a first epoch of three
+    sub-band blocks and 16 in a second epoch of one, after a core reset. The
+    other runs use 6, which leaves shift bits 3 and 4 and most of the squares
+    unchecked, since their large powers saturate. ``RUN`` is cleared once
+    channel 7 of the first block is in, which falls after the refill of bank 1
+    has started and before that of bank 2, and set again 6,000 cycles later,
+    so chirp pass 2 of the first frame waits for its bank. The run length in
+    the table was measured on the RTL.
+
 ==============  =========  ======  ================  ===========
 run             sub-band   output  records           run length
                 blocks     blocks  (stim / exp)      (cycles)
@@ -343,7 +360,8 @@ run             sub-band   output  records           run length
 ``dm_rewrite``  2          8       4,406 / 12,307    58,000
 ``pulse``       2          8       4,401 / 6,153     58,000
 ``regs``        0          0       194 / 1           33,000
-all                                                  606,000
+``levels``      3 + 1      16      8,804 / 12,306    133,000
+all                                                  739,000
 ==============  =========  ======  ================  ===========
 
 The run lengths are estimates, which the generator prints. It follows each

@@ -5,6 +5,7 @@ module dde_chirp_gen (
   input  logic             scan_en,
 
   input  logic             run,
+  input  logic             frame_running,   // refills of a running frame's banks 1 to 3 go on without RUN
   input  logic [7:0][31:0] chan_c2,
   input  logic [7:0][31:0] chan_c3,
   input  logic [3:0][31:0] dm_const,
@@ -55,7 +56,9 @@ module dde_chirp_gen (
     end
   end
 
-  assign bank_free = run & ~(|bank_full[bank]) & (&full_rose[bank]);
+  // Bank 0 is refilled for the next frame, so only RUN lets it start. While a frame runs,
+  // a refill of bank 1 to 3 is for that frame, which waits for it to complete.
+  assign bank_free = (run | (frame_running & (bank != 2'd0))) & ~(|bank_full[bank]) & (&full_rose[bank]);
 
   assign refill_start = (state == IDLE) & bank_free;
   assign stream_last  = (state == STREAM) & (stream_index == 9'd255);

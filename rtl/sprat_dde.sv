@@ -235,12 +235,14 @@ module sprat_dde #(
   // CHIRP GENERATOR
   logic [3:0][39:0] chirp_offsets;
   logic             refill_busy;
+  logic             frames_busy;
 
   dde_chirp_gen u_chirp_gen (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .run           (run),
+    .frame_running (frames_busy),
     .chan_c2       (chan_c2),
     .chan_c3       (chan_c3),
     .dm_const      (dm_const),
@@ -259,7 +261,6 @@ module sprat_dde #(
   logic [3:0] bank_zero_full;
   logic       frame_parity;
   logic       frame_filled;
-  logic       frames_busy;
   logic       collector_idle;
 
   for (genvar p = 0; p < 4; p++) begin : g_bank_zero

@@ -351,8 +351,8 @@ module sprat_dde_tb;
 
   int level_blocks [LEVEL_EPOCHS] = '{3, 1};
   int level_shift [LEVEL_EPOCHS]  = '{11, 16};   // bits 0, 1 and 3, then bit 4, beside the 6 of the other runs
-  int level_real [8] = '{-32768, -32768,      0,  20001, -16512, 12345, -1, -24000};
-  int level_imag [8] = '{-32768,      0, -20000, -12345,   9000, 23456,  1, -20000};
+  int level_real [8] = '{-32768, -32768,      0,  20001, -16512, 12345, -32768, -24000};
+  int level_imag [8] = '{-32768,      0, -20000, -12345,   9000, 23456, -25000, -20000};
   int level_power [8][KEPT];       // kept powers of fine channel 4, by coarse channel
   int stim_count = 0;
   int expect_count = 0;
@@ -379,6 +379,7 @@ module sprat_dde_tb;
 
   // Fine channel 4 starts the inverse passes with a single bin at local position 0, so every
   // butterfly with a nonzero difference has twiddle index 0, conj(T[0]) = (32767, 0).
+  // Loops over long ranges are written flat, because Verilator unrolls short nested ones.
   task automatic level_fine_powers(input int channel, input int real_part, input int imag_part, input int shift);
     longint fine_real [64];
     longint fine_imag [64];
@@ -387,29 +388,29 @@ module sprat_dde_tb;
     longint difference_real;
     longint difference_imag;
     longint power;
+    int     span;
+    int     l;
     int     position;
 
-    for (int l = 0; l < 64; l++) begin
-      fine_real[l] = 0;
-      fine_imag[l] = 0;
-    end
+    fine_real = '{default: 0};
+    fine_imag = '{default: 0};
     fine_real[0] = saturate16(round_shift(longint'(real_part) * 32767, 16));
     fine_imag[0] = saturate16(round_shift(longint'(imag_part) * 32767, 16));
 
-    for (int span = 32; span >= 1; span = span / 2) begin
-      for (int l = 0; l < 64; l++) begin
-        if ((l & span) == 0) begin
-          a_real = fine_real[l];
-          a_imag = fine_imag[l];
-          difference_real = a_real - fine_real[l + span];
-          difference_imag = a_imag - fine_imag[l + span];
-          if ((difference_real != 0 || difference_imag != 0) && l % span != 0)
-            fail($sformatf("constant levels: bench model reached twiddle index %0d", l % span));
-          fine_real[l] = round_shift(a_real + fine_real[l + span], 1);
-          fine_imag[l] = round_shift(a_imag + fine_imag[l + span], 1);
-          fine_real[l + span] = saturate16(round_shift(difference_real * 32767, 16));
-          fine_imag[l + span] = saturate16(round_shift(difference_imag * 32767, 16));
-        end
+    for (int step = 0; step < 6 * 64; step++) begin
+      span = 32 >> (step / 64);
+      l = step % 64;
+      if ((l & span) == 0) begin
+        a_real = fine_real[l];
+        a_imag = fine_imag[l];
+        difference_real = a_real - fine_real[l + span];
+        difference_imag = a_imag - fine_imag[l + span];
+        if ((difference_real != 0 || difference_imag != 0) && l % span != 0)
+          fail($sformatf("constant levels: bench model reached twiddle index %0d", l % span));
+        fine_real[l] = round_shift(a_real + fine_real[l + span], 1);
+        fine_imag[l] = round_shift(a_imag + fine_imag[l + span], 1);
+        fine_real[l + span] = saturate16(round_shift(difference_real * 32767, 16));
+        fine_imag[l + span] = saturate16(round_shift(difference_imag * 32767, 16));
       end
     end
 
@@ -422,47 +423,47 @@ module sprat_dde_tb;
   endtask
 
   // Sums of sub-band block B (from 1 after the reset) for one DM block, by the tree's rules.
+  // The passes alternate between the two copies of the rows.
   task automatic level_sums(input int block, input int offsets [8], output int sums [64][KEPT]);
-    int rows [64][TREE_LENGTH];
-    int joined [64][TREE_LENGTH];
+    int rows [2][64][TREE_LENGTH];
+    int pass;
+    int r;
+    int t;
     int sample;
     int span;
-    int length;
     int trial;
     int half;
     int first;
     int second;
+    int a;
+    int b;
 
-    for (int r = 0; r < 64; r++) begin
-      for (int t = 0; t < TREE_LENGTH; t++) begin
-        sample = KEPT * block - 1 - 127 + offsets[r / 8] + t;
-        rows[r][t] = (sample < 0 || r % 8 != 3) ? 0 : level_power[r / 8][sample % KEPT];
-      end
+    for (int index = 0; index < 64 * TREE_LENGTH; index++) begin
+      r = index / TREE_LENGTH;
+      t = index % TREE_LENGTH;
+      sample = KEPT * block - 1 - 127 + offsets[r / 8] + t;
+      rows[0][r][t] = (sample < 0 || r % 8 != 3) ? 0 : level_power[r / 8][sample % KEPT];
     end
 
-    for (int pass = 1; pass <= 6; pass++) begin
+    // Each pass reads only the samples that the pass before it wrote.
+    for (int index = 0; index < 6 * 64 * TREE_LENGTH; index++) begin
+      pass = 1 + index / (64 * TREE_LENGTH);
+      r = (index / TREE_LENGTH) % 64;
+      t = index % TREE_LENGTH;
       span = 1 << pass;
-      length = 112 - span;
-      for (int r = 0; r < 64; r++) begin
-        trial = r % span;
-        half = trial >> 1;
-        first = (r / span) * span + half;
-        second = first + span / 2;
-        for (int t = 0; t < TREE_LENGTH; t++) begin
-          if (t >= length)
-            joined[r][t] = 0;
-          else if (pass == 6)
-            joined[r][t] = (rows[first][t] + rows[second][t + trial - half]) << 5;
-          else
-            joined[r][t] = (rows[first][t] + rows[second][t + trial - half] + 1) >> 1;
-        end
+      trial = r % span;
+      half = trial >> 1;
+      first = (r / span) * span + half;
+      second = first + span / 2;
+      if (t < 112 - span) begin
+        a = rows[(pass - 1) % 2][first][t];
+        b = rows[(pass - 1) % 2][second][t + trial - half];
+        rows[pass % 2][r][t] = (pass == 6) ? (a + b) << 5 : (a + b + 1) >> 1;
       end
-      rows = joined;
     end
 
-    for (int d = 0; d < 64; d++)
-      for (int t = 0; t < KEPT; t++)
-        sums[d][t] = rows[d][t];
+    for (int index = 0; index < 64 * KEPT; index++)
+      sums[index / KEPT][index % KEPT] = rows[0][index / KEPT][index % KEPT];
   endtask
 
   task automatic put_stimulus(input logic [7:0] kind, input logic [7:0] aux, input logic [63:0] payload);
@@ -491,10 +492,13 @@ module sprat_dde_tb;
     int          offsets [4][8];
     int          sums [64][KEPT];
     int          level;
+    int          block;
+    int          dm_block;
+    int          d;
+    int          t;
     logic [31:0] field;
     logic [15:0] real_bits;
     logic [15:0] imag_bits;
-    logic [63:0] beat;
 
     for (int c = 0; c < 8; c++) begin
       level = (c + 4 * epoch) % 8;
@@ -521,25 +525,32 @@ module sprat_dde_tb;
 
     // input
     put_segment(3'd7, '0, 1'b1);
-    for (int block = 1; block <= level_blocks[epoch]; block++) begin
-      for (int c = 0; c < 8; c++) begin
-        level = (c + 4 * epoch) % 8;
-        real_bits = 16'(level_real[level]);
-        imag_bits = 16'(level_imag[level]);
-        beat = {imag_bits, real_bits, imag_bits, real_bits};
-        put_segment(3'(c), beat, 1'b0);
+    for (int index = 0; index < 8 * level_blocks[epoch]; index++) begin
+      level = (index % 8 + 4 * epoch) % 8;
+      real_bits = 16'(level_real[level]);
+      imag_bits = 16'(level_imag[level]);
+      put_segment(3'(index % 8), {imag_bits, real_bits, imag_bits, real_bits}, 1'b0);
+
+      // RUN is cleared once channel 7 of the first block is in, which lands after the
+      // refill of bank 1 has started and before that of bank 2, so chirp pass 2 of the
+      // first frame waits for bank 2 until RUN is set again.
+      if (epoch == 0 && index == 7) begin
+        put_write(ADDR_CONTROL, 32'h0);
+        put_stimulus(KIND_IDLE, 8'd0, 64'd6000);
+        put_write(ADDR_CONTROL, 32'h1);
       end
     end
 
     // expected output, marked for the two blocks whose history reaches back before the reset
-    for (int block = 1; block <= level_blocks[epoch]; block++) begin
-      for (int k = 0; k < 4; k++) begin
-        level_sums(block, offsets[k], sums);
-        put_expected(KIND_BLOCK, 8'(k), {63'd0, block <= 2});
-        for (int d = 0; d < 64; d++)
-          for (int i = 0; i < 12; i++)
-            put_expected(KIND_OUT_BEAT, 8'd0, {16'(sums[d][4 * i + 3]), 16'(sums[d][4 * i + 2]),
-                                              16'(sums[d][4 * i + 1]), 16'(sums[d][4 * i])});
+    for (int index = 0; index < 4 * level_blocks[epoch]; index++) begin
+      block = 1 + index / 4;
+      dm_block = index % 4;
+      level_sums(block, offsets[dm_block], sums);
+      put_expected(KIND_BLOCK, 8'(dm_block), {63'd0, block <= 2});
+      for (int beat_index = 0; beat_index < BLOCK_BEATS; beat_index++) begin
+        d = beat_index / 12;
+        t = 4 * (beat_index % 12);
+        put_expected(KIND_OUT_BEAT, 8'd0, {16'(sums[d][t + 3]), 16'(sums[d][t + 2]), 16'(sums[d][t + 1]), 16'(sums[d][t])});
       end
     end
   endtask
