@@ -377,6 +377,47 @@ cycle count of a bench run on the RTL. The order run is the longest, because eac
 the marking of the last filled block must be seen to end. The files take 2.4
 MB in all.
 
+Mutants that survive
+--------------------
+
+The sign-off command plants 50 mutants at each level. With the ``levels``
+run the bench catches all but the following. None changes an output in any
+case that the bench can reach, for the reasons given, so they stand as known
+weaknesses of the bench and not as faults. The reasons were worked out from
+the RTL and are not proved formally.
+
+=====================================================  =====================================================
+mutant                                                 why no output changes
+=====================================================  =====================================================
+top: ``dde_sequencer`` ``last_inverse`` stuck at 0     ``pass_number`` reads 6 instead of 0 or 5 after the
+as the condition of the pass count                     last inverse pass; only the twiddle index reads it,
+                                                       chirp passes take their weight from the chirp RAM,
+                                                       and the frame start clears it
+top: ``dde_frame_ctrl`` ``start_now`` inverted for     ``frame_parity`` is then right exactly in the cycle
+``frame_parity``                                       of ``frame_start``, the only cycle the collector
+                                                       reads it
+top: tree RAM read gate held open                      the shifter reads ``tree_data`` only in the cycle
+                                                       after a read, on a fixed path with no stall, where
+                                                       both versions hold the same word
+top: lane operand clock gate held open                 the extra load takes the same pick and the same head
+                                                       entry, which the operand queue writes no earlier than
+                                                       the cycle after the pop (an assertion checks it)
+top: collect RAM ``access`` stuck at 1                 writes have their own registers, and both readers
+                                                       use the read register only in the cycle after their
+                                                       own read
+top: ``dde_chirp_gen`` ``prepare_start`` inverted      ``partial_3`` is cleared in the idle cycles that
+                                                       always come before a start, and is ignored while
+                                                       the adder is not valid
+partition: chirp store ``local_reset`` stuck at 1      the generator always sends the odd coefficient in
+                                                       the cycle after the even one, so the write word is
+                                                       unchanged
+partition: ``dde_sequencer`` pass count cleared in     nothing issues in ``IDLE`` and the frame start clears
+``IDLE``                                               the count anyway
+partition: squarer carry of row bit 27                 needs a Q component of at least 2,049 with given
+                                                       bits 11:9 after the inverse passes; the bench's
+                                                       signals stay below that, so it is not reached
+=====================================================  =====================================================
+
 Open timing and model readings
 ------------------------------
 

@@ -28,9 +28,13 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
+set clock_tree_options {}
+if {[info exists clock_tree_flags]} {
+  set clock_tree_options $clock_tree_flags
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none {*}$clock_tree_options
 
 # SRAM LEAVES
 # Only leaves of the free-running tree qualify: an SRAM must never hang behind a gate.
@@ -154,9 +158,35 @@ proc gate_of {net} {
   }
 }
 
+# Where the gated branches all come out late (the top), gate_balance_to_latest aligns
+# every group with the latest one instead, the free-running registers by buffers at the
+# entrance of their tree.
+set rounds 3
+if {[info exists gate_balance_rounds]} {
+  set rounds $gate_balance_rounds
+}
+set to_latest [expr {[info exists gate_balance_to_latest] && $gate_balance_to_latest}]
+set entrance ""
+if {$to_latest} {
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] || [gate_of $net] ne ""} {
+      continue
+    }
+    while {![llength [$net getBTerms]]} {
+      set entrance [driver_of $net]
+      set net [[$entrance findITerm A] getNet]
+    }
+    break
+  }
+  if {$entrance eq ""} {
+    error "no free-running register tree to delay"
+  }
+}
+
 set_propagated_clock [all_clocks]
 set handle [open $build/reports/5_cts_gate_balance.txt w]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
   estimate_parasitics -placement
   set groups [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -169,14 +199,22 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set free [dict get $groups ""]
   set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  if {$to_latest} {
+    dict for {gate times} $groups {
+      set target [expr {max($target, [tcl::mathop::+ {*}$times] / [llength $times])}]
+    }
+  }
   set moved 0
   dict for {gate times} $groups {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     puts $handle [format "round %d %-50s %4d %6.1f ps %+6.1f" $round [expr {$gate eq "" ? "free-running" : $gate}] [llength $times] $mean [expr {$mean - $target}]]
-    if {$gate ne "" && $target - $mean > $gate_balance_step} {
-      insert_buffer -buffer_cell $gate_balance_buffer -load_pins [get_pins $gate/CLK] \
-        -buffer_name gate_delay_${round}_$moved -net_name gate_delay_net_${round}_$moved
-      incr moved
+    if {$target - $mean > $gate_balance_step} {
+      set load [expr {$gate eq "" ? ($to_latest ? "[$entrance getName]/A" : "") : "$gate/CLK"}]
+      if {$load ne ""} {
+        insert_buffer -buffer_cell $gate_balance_buffer -load_pins [get_pins $load] \
+          -buffer_name gate_delay_${round}_$moved -net_name gate_delay_net_${round}_$moved
+        incr moved
+      }
     }
   }
   if {!$moved} {

@@ -111,7 +111,13 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set sram_clock_lift 1
 set gate_balance_step 10
-set gate_balance_buffer BUFx2_ASAP7_75t_L
+set gate_balance_buffer BUFx4_ASAP7_75t_L
+# The tree builder brought the top's gated branches in up to 196 ps after the
+# free-running registers; with level balancing up to 96 ps. Every group is then
+# aligned with the latest, one BUFx4 a round.
+set clock_tree_flags {-balance_levels}
+set gate_balance_to_latest 1
+set gate_balance_rounds 8
 # Chain heads lie behind clock gates near their inputs, as in the partition.
 set scan_input_delay_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set setup_margin 20
