@@ -341,11 +341,22 @@ Every run is as short as its case allows, because the RTL simulation is slow.
     are random apart from ``DET_SHIFT``, which is 11 in a first epoch of three
     sub-band blocks and 16 in a second epoch of one, after a core reset. The
     other runs use 6, which leaves shift bits 3 and 4 and most of the squares
-    unchecked, since their large powers saturate. ``RUN`` is cleared once
-    channel 7 of the first block is in, which falls after the refill of bank 1
-    has started and before that of bank 2, and set again 6,000 cycles later,
-    so chirp pass 2 of the first frame waits for its bank. The run length in
-    the table was measured on the RTL.
+    unchecked, since their large powers saturate.
+
+    ``RUN`` is cleared once channel 7 of the first block is in. This falls
+    about 1,550 cycles into the first frame, after the refill of bank 1 has
+    started and before that of bank 2, so the frame can only end if its
+    refills of banks 2 and 3 start with ``RUN`` clear. The bench then reads
+    ``STATUS`` until bit 1 is 0 and sets ``RUN`` again. The run fails if the
+    first read already shows bit 1 at 0, or if bit 1 is still 1 more than
+    14,000 cycles after the write that cleared ``RUN`` has completed. The
+    bound is one frame at its limit (11,500 cycles), plus one refill (2,100)
+    that may have started just before the clear and outlast the frame, plus
+    400 for the write to land, the synchronizers and the last ``STATUS``
+    read. On the RTL bit 1 falls after 9,539 cycles. A copy of the RTL in
+    which no refill starts while ``RUN`` is 0 fails at 14,129 cycles, with
+    the frame waiting for bank 2. The run length in the table was measured
+    on the RTL.
 
 ==============  =========  ======  ================  ===========
 run             sub-band   output  records           run length
@@ -360,8 +371,8 @@ run             sub-band   output  records           run length
 ``dm_rewrite``  2          8       4,406 / 12,307    58,000
 ``pulse``       2          8       4,401 / 6,153     58,000
 ``regs``        0          0       194 / 1           33,000
-``levels``      3 + 1      16      8,804 / 12,306    133,000
-all                                                  739,000
+``levels``      3 + 1      16      8,804 / 12,306    132,000
+all                                                  738,000
 ==============  =========  ======  ================  ===========
 
 The run lengths are estimates, which the generator prints. It follows each

@@ -12,6 +12,7 @@ module sprat_dde_tb;
   localparam logic [7:0] KIND_WAIT_OUT   = 8'h07;
   localparam logic [7:0] KIND_IDLE       = 8'h08;
   localparam logic [7:0] KIND_WAIT_DRAIN = 8'h09;
+  localparam logic [7:0] KIND_WAIT_QUIET = 8'h0A;   // built by the bench only, never in a vector file
   localparam logic [7:0] KIND_BLOCK      = 8'h10;
   localparam logic [7:0] KIND_OUT_BEAT   = 8'h11;
   localparam logic [7:0] KIND_EPOCH      = 8'h12;
@@ -348,6 +349,7 @@ module sprat_dde_tb;
   localparam int LEVEL_EPOCHS = 2;
   localparam int KEPT         = 48;
   localparam int TREE_LENGTH  = 111;
+  localparam int QUIET_LIMIT  = 14_000;   // frame of 11,500, one refill of 2,100, STATUS polling
 
   int level_blocks [LEVEL_EPOCHS] = '{3, 1};
   int level_shift [LEVEL_EPOCHS]  = '{11, 16};   // bits 0, 1 and 3, then bit 4, beside the 6 of the other runs
@@ -531,12 +533,12 @@ module sprat_dde_tb;
       imag_bits = 16'(level_imag[level]);
       put_segment(3'(index % 8), {imag_bits, real_bits, imag_bits, real_bits}, 1'b0);
 
-      // RUN is cleared once channel 7 of the first block is in, which lands after the
-      // refill of bank 1 has started and before that of bank 2, so chirp pass 2 of the
-      // first frame waits for bank 2 until RUN is set again.
+      // RUN is cleared once channel 7 of the first block is in, which lands while the first
+      // frame runs, after the refill of bank 1 has started and before that of bank 2. The
+      // frame must still get banks 2 and 3 and end, so STATUS bit 1 must fall with RUN clear.
       if (epoch == 0 && index == 7) begin
         put_write(ADDR_CONTROL, 32'h0);
-        put_stimulus(KIND_IDLE, 8'd0, 64'd6000);
+        put_stimulus(KIND_WAIT_QUIET, 8'd0, 64'(QUIET_LIMIT));
         put_write(ADDR_CONTROL, 32'h1);
       end
     end
@@ -1260,6 +1262,32 @@ module sprat_dde_tb;
     #(clk_period_ns * 0.35);
   endtask
 
+  // Reads STATUS after RUN has been cleared until bit 1 falls. The first read must still see
+  // a frame or a refill running, or the clear came too late to test anything.
+  task automatic wait_quiet(input longint limit);
+    logic [31:0] status;
+    longint      cleared_cycle;
+    int          reads;
+    acquire_port();
+    cleared_cycle = cycle;
+    reads = 0;
+    do begin
+      host_transfer(1'b0, ADDR_STATUS, 32'h0, status);
+      reads++;
+      if (status[0])
+        fail($sformatf("STATUS reads %h after RUN was cleared: RUN is still 1", status));
+      if (reads == 1 && !status[1])
+        fail($sformatf("STATUS reads %h right after RUN was cleared: no frame or refill was running", status));
+      if (status[1] && cycle - cleared_cycle > limit)
+        fail($sformatf("STATUS bit 1 is still 1 %0d cycles after RUN was cleared, over the bound of %0d (%0d reads)",
+                       cycle - cleared_cycle, limit, reads));
+    end while (status[1]);
+    $display("[%0.3f ns] STATUS bit 1 fell %0d cycles after RUN was cleared (%0d reads, bound %0d)",
+             $realtime, cycle - cleared_cycle, reads, limit);
+    release_port();
+    clk_drive_point();
+  endtask
+
   task automatic play_stimulus();
     int index;
     logic [79:0] record;
@@ -1321,6 +1349,10 @@ module sprat_dde_tb;
         KIND_WAIT_DRAIN: begin
           player_state = $sformatf("stimulus record %0d, waiting for the blocks of epoch %0d", index, out_epoch);
           wait_drain();
+        end
+        KIND_WAIT_QUIET: begin
+          player_state = $sformatf("stimulus record %0d, waiting for STATUS bit 1 to fall with RUN clear", index);
+          wait_quiet(longint'(record[63:0]));
         end
         KIND_END: begin
           if (seg_left != 0)
