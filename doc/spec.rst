@@ -410,8 +410,12 @@ read history that was never written, as zero, and carry ``tuser`` = 1.
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle of about 432 x 270 um. A horizontal spine runs
-west to east through its middle, with the partitions in the four corners.
+The die is a 1.6:1 rectangle of 447.552 x 279.72 um. A horizontal spine,
+129.6 um tall, runs west to east through its middle, with the partitions in
+the four corners. The spine's height is set by routing: a horizontal wire can
+cross a 256x256 macro only on M6 or in the strips above and below it, and
+some 800 nets cross each back-to-back pair of macros. Strips of 12 um
+overflowed in global routing, and the 23 um strips of this outline route.
 
 - The spine carries the data flow: register port, input distributor, chirp
   generator and frame control in its west 150 um, collector, tree and output
@@ -419,9 +423,10 @@ west to east through its middle, with the partitions in the four corners.
   84 um edge) take about 275 um of the spine as three facing pairs (MY and
   R0) with channels of about 25 um between each pair, which hold the tree
   datapath, the read registers and the hold buffers of the macro inputs.
-- Each partition is about 210 x 84 um at 52% utilization (standard cells and
-  macros over the core), with every pin on M5 along the edge facing the
-  spine. South partitions are placed R0 and north ones MX. The channels
+- Each partition is 220.752 x 75.06 um at 52% utilization (standard cells
+  and macros over the core), with every pin on M5 along the edge facing the
+  spine. A partition and its channel are 21 periods of the 10.8 um M7 straps
+  wide. South partitions are placed R0 and north ones MX. The channels
   between the west and east partitions are at most 12 um.
 - Inside a partition the ten macros line the outer edge, the ping-pong banks
   nearest the butterfly engine and the chirp RAMs nearest the refill pins.

@@ -57,9 +57,10 @@ eco-hold: eco
 
 # The GDS is streamed from the final database's DEF. fakeram has no layout in the kit,
 # so its cells stay empty and are read as black boxes.
-# The top's hold ECO is its last routing: a third routing of the whole top would cost
-# about as much as its first, and its shift hold rests on the scan input buffers.
-LAST_ROUTING := $(if $(filter sprat_dde,$(NAME)),eco,eco_hold)
+# The top goes to GDS from its first routing, whose repairs ran on global-route
+# parasitics: each further routing of the whole top costs about as much again, so its
+# hold ECOs are left for the next pass.
+LAST_ROUTING := $(if $(filter sprat_dde,$(NAME)),route,eco_hold)
 
 final: $(subst _,-,$(LAST_ROUTING))
 	FLOW_LAST_ROUTING=6_$(LAST_ROUTING) $(STAGE) --stamp $(BUILD)/6_final.stamp --log $(BUILD)/logs/6_final.log $(CHECKED) \

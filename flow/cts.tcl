@@ -210,9 +210,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts $handle [format "round %d %-50s %4d %6.1f ps %+6.1f" $round [expr {$gate eq "" ? "free-running" : $gate}] [llength $times] $mean [expr {$mean - $target}]]
     if {$target - $mean > $gate_balance_step} {
       set load [expr {$gate eq "" ? ($to_latest ? "[$entrance getName]/A" : "") : "$gate/CLK"}]
+      set count 1
+      if {[info exists gate_balance_stride]} {
+        set count [expr {max(1, int(($target - $mean) / $gate_balance_stride))}]
+      }
       if {$load ne ""} {
-        insert_buffer -buffer_cell $gate_balance_buffer -load_pins [get_pins $load] \
-          -buffer_name gate_delay_${round}_$moved -net_name gate_delay_net_${round}_$moved
+        for {set k 0} {$k < $count} {incr k} {
+          set suffix [expr {$k ? "_$k" : ""}]
+          insert_buffer -buffer_cell $gate_balance_buffer -load_pins [get_pins $load] \
+            -buffer_name gate_delay_${round}_$moved$suffix -net_name gate_delay_net_${round}_$moved$suffix
+        }
         incr moved
       }
     }

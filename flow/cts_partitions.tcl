@@ -128,13 +128,26 @@ set target [tcl::mathfunc::max $mean {*}$arrivals]
 set index 0
 foreach pin $partition_pins arrival $arrivals {
   set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  # One buffer gives its delay, and the rest of the gap is filled at that rate before
+  # the last steps are taken one at a time.
   set round 0
+  set step_delay 0
   while {$target - $arrival > $partition_balance_step && $round < 40} {
-    insert_buffer -buffer_cell $partition_delay_buffer -load_pins [get_pins $name] \
-      -buffer_name partition_delay_${index}_$round -net_name partition_delay_net_${index}_$round
+    set count 1
+    if {$step_delay > 0} {
+      set count [expr {max(1, int(($target - $arrival) / $step_delay))}]
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      insert_buffer -buffer_cell $partition_delay_buffer -load_pins [get_pins $name] \
+        -buffer_name partition_delay_${index}_$round -net_name partition_delay_net_${index}_$round
+      incr round
+    }
     estimate_parasitics -placement
+    set before $arrival
     set arrival [lindex [partition_arrivals [list $pin] $latency] 0]
-    incr round
+    if {$step_delay == 0} {
+      set step_delay [expr {max(1.0, $arrival - $before)}]
+    }
   }
   puts $handle [format "%s: %d delay buffers, registers at %.1f ps" $name $round $arrival]
   incr index

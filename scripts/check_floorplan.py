@@ -6,6 +6,7 @@ the database is then read by this same script under OpenROAD's Python.
 """
 
 import argparse
+import fnmatch
 import json
 import math
 import os
@@ -91,12 +92,30 @@ def run_openroad(arguments, settings, capture=False):
 # DATABASE SIDE (OpenROAD's Python)
 
 class Checks:
-    def __init__(self):
+    """Each item passes, fails, or is open: failing under a row LEVEL:floorplan:ITEM of
+    signoff/pending, which gives the reason. A row under which nothing fails is itself a
+    failure, as in the sign-off command's own list."""
+
+    def __init__(self, level=None, pending="signoff/pending"):
         self.failed = 0
         self.passed = 0
+        self.open = 0
+        self.rows = {}
+        self.used = set()
+        if level and os.path.isfile(pending):
+            for line in open(pending):
+                key, _, reason = line.strip().partition(" ")
+                parts = key.split(":", 2)
+                if len(parts) == 3 and parts[0] == level and parts[1] == "floorplan":
+                    self.rows[parts[2]] = reason.strip()
 
     def judge(self, name, problems, summary=""):
-        if problems:
+        row = next((item for item in self.rows if fnmatch.fnmatchcase(name, item)), None)
+        if problems and row is not None:
+            self.open += 1
+            self.used.add(row)
+            print(f"OPEN {name}: {'; '.join(problems[:6])} [open: {self.rows[row]}]")
+        elif problems:
             self.failed += 1
             print(f"FAIL {name}: {'; '.join(problems[:6])}" + (f" (and {len(problems) - 6} more)" if len(problems) > 6 else ""))
         else:
@@ -124,8 +143,8 @@ def inside():
         odb.write_db(database, args.spoil_to)
         return 0
     settings = json.load(open(args.settings))
-    checks = Checks()
     level = args.level
+    checks = Checks(level)
     units = block.getDbUnitsPerMicron()
     um = lambda value: value / units
     die, core = block.getDieArea(), block.getCoreArea()
@@ -189,7 +208,10 @@ def inside():
     share = flavours["SL"] / max(1, sum(flavours.values()))
     checks.judge("cells/slvt", [f"{share:.1%} of cells are SLVT"] if share > SLVT_SHARE else [], f"{share:.1%} SLVT")
 
-    print(f"{checks.passed} passed, {checks.failed} failed")
+    for row in sorted(set(checks.rows) - checks.used):
+        checks.failed += 1
+        print(f"FAIL pending/{row}: nothing fails under the pending row {level}:floorplan:{row}: remove the row")
+    print(f"{checks.passed} passed, {checks.open} open, {checks.failed} failed")
     return 1 if checks.failed else 0
 
 

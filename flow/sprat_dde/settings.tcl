@@ -117,7 +117,8 @@ set gate_balance_buffer BUFx4_ASAP7_75t_L
 # aligned with the latest, one BUFx4 a round.
 set clock_tree_flags {-balance_levels}
 set gate_balance_to_latest 1
-set gate_balance_rounds 8
+set gate_balance_rounds 12
+set gate_balance_stride 30
 # Chain heads lie behind clock gates near their inputs, as in the partition.
 set scan_input_delay_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set setup_margin 20
