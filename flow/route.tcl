@@ -18,7 +18,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+if {![info exists route_hold_repair] || $route_hold_repair} {
+  repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/6_route_congestion_incremental.rpt

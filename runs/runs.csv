@@ -17,3 +17,4 @@ run,level,stage,synth_cells,placed_cells,utilization,wns_ps,tns_ps,worst_slack_p
 10,dde_partition,place,20202,19480,0.524,0,0,91.9,,,,,220.752 x 75.060,07_top_global_route.rst
 7,sprat_dde,place,37927,38529,,0,0,67.2,,0,,,447.552 x 279.720,07_top_global_route.rst
 11,dde_partition,final,20192,23451,0.544,0,0,24.1,3.8,0,0,3102,220.752 x 75.060,08_partition_signoff.rst
+8,sprat_dde,cts,37927,,,0,0,8.4,-171.0,,,,447.552 x 279.720,09_top_clock_tree.rst

@@ -41,6 +41,7 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+    allowed = re.compile(args.allow_empty) if args.allow_empty else None
     kit_cells = set()
     for path in args.gds:
         layout.read(path)
@@ -58,7 +59,8 @@ def main():
         if block.cell(name) is None:
             sys.exit(f"{path} has no cell {name}")
         for cell in block.each_cell():
-            if cell.name != name and cell.name not in kit_cells:
+            black_box = allowed is not None and allowed.match(cell.name)
+            if cell.name != name and cell.name not in kit_cells and not black_box:
                 cell.name = f"{name}_{cell.name}"
         renamed = os.path.join(os.path.dirname(os.path.abspath(args.out)), f"{name}_renamed.gds")
         block.write(renamed)
@@ -71,7 +73,6 @@ def main():
     merged.create_cell(args.top).copy_tree(layout.cell(args.top))
 
     errors = 0
-    allowed = re.compile(args.allow_empty) if args.allow_empty else None
     for cell in merged.each_cell():
         if cell.is_empty() and not (allowed and allowed.match(cell.name)):
             print(f"ERROR cell {cell.name} has no layout")

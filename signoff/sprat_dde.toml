@@ -1,5 +1,7 @@
 include = ["signoff/sprat_dde.limits.toml", "signoff/sprat_dde.bumps.toml"]
 design = "designs/sprat_dde.json"
+# The top holds four partitions and 45,000 cells of its own.
+patience = 3
 
 # The routed partition's views; early checks may name its placed abstract instead.
 [vars]
