@@ -18,3 +18,4 @@ run,level,stage,synth_cells,placed_cells,utilization,wns_ps,tns_ps,worst_slack_p
 7,sprat_dde,place,37927,38529,,0,0,67.2,,0,,,447.552 x 279.720,07_top_global_route.rst
 11,dde_partition,final,20192,23451,0.544,0,0,24.1,3.8,0,0,3102,220.752 x 75.060,08_partition_signoff.rst
 8,sprat_dde,cts,37927,,,0,0,8.4,-171.0,,,,447.552 x 279.720,09_top_clock_tree.rst
+9,sprat_dde,route,37927,,,0,0,32.7,-213.5,0,0,,447.552 x 279.720,10_top_route.rst
