@@ -92,9 +92,10 @@ def run_openroad(arguments, settings, capture=False):
 # DATABASE SIDE (OpenROAD's Python)
 
 class Checks:
-    """Each item passes, fails, or is open: failing under a row LEVEL:floorplan:ITEM of
-    signoff/pending, which gives the reason. A row under which nothing fails is itself a
-    failure, as in the sign-off command's own list."""
+    """Each item passes, fails, or is open: failing under a row check-floorplan:LEVEL:ITEM
+    of signoff/pending, which gives the reason (the sign-off command takes rows whose
+    first part names no configuration as the project's own). A row under which nothing
+    fails is itself a failure, as in the sign-off command's own list."""
 
     def __init__(self, level=None, pending="signoff/pending"):
         self.failed = 0
@@ -106,7 +107,7 @@ class Checks:
             for line in open(pending):
                 key, _, reason = line.strip().partition(" ")
                 parts = key.split(":", 2)
-                if len(parts) == 3 and parts[0] == level and parts[1] == "floorplan":
+                if len(parts) == 3 and parts[0] == "check-floorplan" and parts[1] == level:
                     self.rows[parts[2]] = reason.strip()
 
     def judge(self, name, problems, summary=""):
@@ -210,7 +211,7 @@ def inside():
 
     for row in sorted(set(checks.rows) - checks.used):
         checks.failed += 1
-        print(f"FAIL pending/{row}: nothing fails under the pending row {level}:floorplan:{row}: remove the row")
+        print(f"FAIL pending/{row}: nothing fails under the pending row check-floorplan:{level}:{row}: remove the row")
     print(f"{checks.passed} passed, {checks.open} open, {checks.failed} failed")
     return 1 if checks.failed else 0
 
