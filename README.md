@@ -9,67 +9,100 @@ with a tree sum, giving 16-bit sums on a 64-bit AXI4-Stream. It is built in
 ASAP7 at a 1.0 GHz core clock as one top level (`sprat_dde`) with four copies
 of a hardened partition (`dde_partition`) and 46 SRAM macros.
 
-![placed top level](runs/sprat_dde_place.png)
+![routed top level](runs/sprat_dde_routed.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow
-through placement of both levels are in place. The partition has been taken
-through clock tree, routing and GDS, and its full `signoff run` ends
-`SIGNOFF OPEN` (25 checks pass, two items stand in `signoff/pending`). The top
-has been placed but not routed. The table says what has been measured and by
-which run.
+The design is **not signed off**. Both levels have been through a first full
+pass: the partition from RTL to GDS with a full `signoff run` (`SIGNOFF FAIL`,
+23 checks pass, the failures listed in `signoff/pending`), and the top through
+placement, clock tree, routing and GDS with a full `signoff run` (`SIGNOFF FAIL`,
+22 checks pass, the failures listed in `signoff/pending`). The table says what has
+been measured and by which run.
 
 ## Targets and results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with scan flops, 5% OCV, 30 ps uncertainty, placed | 1.0 GHz, WNS >= 0 | partition WNS 0 (worst slack +16 ps), top WNS 0 (+15 ps), ideal clocks | run 6 of each level, `runs/05_scan_order.rst` |
-| frame length, steady state | 11,500 cycles | 11,028 cycles | bench `+test=workload` (`FIGURE frame_cycles`) |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition +24.1 ps (sign-off); top +14.8 ps (sign-off) | partition run 11, `runs/08_partition_signoff.rst`; top run 8, `runs/11_top_signoff.rst` |
+| hold, every mode and corner | slack >= 0 | partition +3.8 ps (sign-off); top -194.9 ps at SS, -135.3 ps at FF (open, from the clock tree) | same |
+| frame length, steady state | 11,500 cycles | 11,027 cycles | sign-off bench of the partition, `+test=workload` |
 | butterfly pass latency, SRAM read included | 11 cycles | 7 cycles | `tests/pass_latency/run.sh` |
 | chirp refill of all four partitions (8,192 coefficients) | one frame, 11,500 cycles | 8,410 cycles | `tests/chirp_refill/run.sh` |
-| partition utilization (cells and macros over the core) | 52% | 52.3% | partition run 6, `scripts/check_floorplan.py` |
-| channel between west and east partitions | 12 um | 6.05 um | top run 6, `scripts/check_floorplan.py` |
-| SLVT share of cells | 25% | 0% at both levels | run 6 of each level |
-| free M7 tracks over the whole die | one third | 33.2% | top run 3, `runs/03_top_placed.rst` |
-| scan chains | 700 flops | partition 8 chains of 306; top 15 clk chains of 741 (over) | run 6 of each level |
-| partition cells (estimate) | 24,000 | 20,096 synthesized, 19,379 placed | partition run 6 |
-| top's own cells (estimate) | 17,000 | 38,103 synthesized at `TREE_LANES` = 8 | top run 6, `runs/02_top_synthesis.rst` |
-| bench run time, all runs | 40 s | 34 s (sign-off bench before the gate rework; the bench is about twice as fast since) | `signoff run --only bench` |
-| partition, routed: setup at SS, hold at FF (func) | >= 0 | +34.3 ps, +0.5 ps | partition sign-off run, `runs/06_partition_signoff.rst` |
-| partition, routed: hold in shift | >= 0 | -8.7 ps on three scan-input endpoints (open) | same |
-| partition clock skew, registers | | 27 ps at SS | `runs/03_partition_clock_tree.rst` |
-| partition static IR drop at virus power (estimate: the SRAMs have no power model) | 0.9% (its share of 2.4%) | 0.75%, fed at the top's M7 landings | partition sign-off run |
+| partition utilization (cells and macros over the core) | 52% | 52.3% | partition run 10, `scripts/check_floorplan.py` |
+| channel between west and east partitions | 12 um | 6.05 um | top run 7, `scripts/check_floorplan.py` |
+| SLVT share of cells | 25% | 0% at both levels | partition run 10, top run 7 |
+| free M7 tracks over the whole die | one third | 33.2% | top run 7, `scripts/check_floorplan.py` |
+| scan chains | 700 flops | partition 8 of 305 or 306; top 19 `clk` chains of 585 or 586 and one `reg_clk` chain of 89 | partition run 10, top run 7 |
+| scan shift through every chain | every bit | partition: 8 chains pass; top: 52 chains through the top and its four partitions pass | `tests/scan_shift/run.py` |
+| no control output unknown after reset (four-state) | none | none at either level | `tests/four_state/run.py` on the synthesised netlists |
+| partition cells (estimate) | 24,000 | 20,192 synthesized | partition run 10 |
+| top's own cells (estimate, sign-off bar 1.5 x 34,000) | 17,000 | 37,927 synthesized at `TREE_LANES` = 8 | top run 7, `runs/02_top_synthesis.rst` |
+| bench run time, all ten runs | 40 s | 25.0 s (partition), 22.4 s (top) | sign-off runs (`rtl_simulation_s`) |
+| coverage, lines and branches | 90% | partition 99.8%, 99.8%; top 99.5%, 99.4% | sign-off runs |
+| mutants caught, all and control | 85%, 70% | partition 93.3%, 95%; top 86.7%, 90% | sign-off runs |
+| partition static IR drop at virus power (estimate: the SRAMs have no power model) | 0.9% | 0.75% VDD, 0.68% VSS, fed at the top's M7 landings | partition sign-off run, `runs/ir/` |
+| top static IR drop at virus power (estimate) | 1.5% | 6.96% VDD, 9.59% VSS (over) | top sign-off run, `runs/ir/` |
+| partition register clock skew, own check | 60 ps | 61.5 ps at SS (over) | `scripts/check_clock_tree.py`, partition run 11 |
 | partition DRC, LVS, routing | clean | clean | partition sign-off run |
-| top: hold, routing, IR drop, DRC, LVS | see the specification | not measured | |
+| top DRC, LVS, routing | clean | clean (DRC on 252 of 1,260 windows) | top sign-off run |
+
+## Own checks
+
+The checks that the sign-off command does not make, each run by `make signoff`
+on the final netlists and seen to fail on a broken input by its `-fails`
+target. Figures are from the runs of the partition run 11 and top run 8
+databases.
+
+| check | command | partition | top |
+|---|---|---|---|
+| floorplan, utilization, channel, SLVT, M7, pins, scan | `make check-floorplan` | 21 pass, 1 open (chirp RAMs no longer nearest the chirp pins) | 19 pass |
+| register clock tree | `make check-clock-tree` | fails: 61.5 ps skew against 60 ps at SS | fails: it reads the `clk` and `reg_clk` registers as one group, and the `clk` registers alone spread 214 ps (sign-off's figure) |
+| scan shift through every chain | `make scan-shift` | 8 chains pass | 52 chains pass, through the partitions |
+| four-state, control outputs after reset | `make four-state` | pass | pass |
+| IR map per rail (estimate) | `make ir-map` | 0.75% VDD, 0.68% VSS | 6.96% VDD, 9.59% VSS (over) |
+| flat timing, both modes, SS and FF | `make flat-timing` | | fails: hold -194.9 ps (as sign-off), and setup -88.2 ps at SS from a partition's last chain flop to `scan_out[0]`, which only flat timing sees |
+| pass latency, chirp refill, clock gates | `make own-checks` | 7 cycles, 8,410 cycles, pass | |
 
 ## Status
 
 Closed:
 
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`) and
-  the design review (`doc/design_review.rst`).
+  the design review (`doc/design_review.rst`), with the reviews of the wider
+  scan interface and the fault that the testbench work found.
 - The bit-accurate reference model (`model/`) with its self-checks and the
   vector generator; vectors in `tests/cases/`.
 - The RTL (`rtl/`, one module per file) and the self-checking testbench
-  (`tb/`, nine runs). `signoff run --only lock,design,bench` passes at both
-  levels, and the mutant bars pass at the top level.
-- Constraints by level and mode (`constraints/`), the make-driven flow
-  (`flow/`) through placement at both levels and through GDS and views for
-  the partition, and the floorplan and scan check.
+  (`tb/`, ten runs); coverage and mutant bars met at both levels, with the
+  surviving mutants and why they change no output listed in
+  `doc/verification.rst`.
+- The make-driven flow (`flow/`) from RTL to GDS and views at both levels,
+  and `make signoff`, which runs the sign-off command on each level and the
+  project's own checks: floorplan, clock tree, scan shift, four-state
+  simulation, IR maps, flat timing, pass latency and chirp refill.
 
-Open:
+Open (figures in `signoff/pending` and the run records):
 
-- The top's own logic is 2.4 times its planned size, most of it in the
+- Top: hold misses (-194.9 ps at SS), register and port skew and clock slew,
+  all from its clock tree, whose groups were balanced at SS by delay chains
+  that do not track at FF (`runs/09_top_clock_tree.rst`); the scan input
+  delay buffers drive long wires without repair; static IR drop of 6.96% and
+  9.59% against 1.5% (estimate), with each partition's current drawn at one
+  node and the spine's grid dropping 15 to 34 mV; its hold ECOs were not run
+  in this pass. Flat timing and the top's own clock tree check fail (see the
+  own checks).
+- Partition: clock slew on five registers hung on a trunk net of the register
+  tree, scan-enable slew on 13 pins at FF, the chirp RAMs no longer nearest
+  the chirp pins after the partition was made flatter, 61.5 ps of register
+  skew against the own check's 60 ps, and gate-level simulation of the
+  synthesised netlist from one random start (an assertion armed before the
+  reset synchronizer has settled).
+- The top's own logic is 2.2 times its planned size, most of it in the
   collector's staging and the tree's RAM port registers.
-- The top's 15 `clk` scan chains hold 741 flops each, over the 700 limit:
-  the interface needs more chain ports, or the top fewer flops.
-- The top has not been through clock tree synthesis, routing or a full
-  `signoff run`; its global route did not finish in two attempts, and IR drop
-  under the power virus has not been analysed at the top.
-- Open items of the partition's full sign-off run stand in `signoff/pending`:
-  hold in shift mode on three scan-input endpoints, and gate-level simulation,
-  which failed on RTL assertions that fired at power-up and has not been rerun
-  since they were made to wait for a reset.
-- The RTL is not frozen.
+
+RTL freeze: the RTL is frozen at commit `887e5b9`. Later RTL changes need a
+reason from a report, a review or a failing test. One is known: the
+gate-level simulation above, where an assertion is armed by the random
+power-up state of the reset synchronizer.
 
 ## Tools
 
@@ -81,12 +114,14 @@ and pytest. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 ## Use
 
 The test command is `make ci` (what `.ci/run` calls): model self-checks and
-vectors, `signoff run --only lock,design,bench` with mutants on both levels,
-the flow through global placement of the partition, `signoff run --early` on
-every level and the floorplan check. `make signoff` rebuilds every level and
-runs the full sign-off; it takes hours and runs outside CI.
+vectors, `signoff run --only lock,design,bench,mutants` on both levels, the
+own RTL checks, the flow through placement of the partition and its abstract,
+synthesis of the top, `signoff run --early` on every level and the floorplan
+check with its run on a spoiled database. `make signoff` builds both levels to
+GDS from a clean checkout and runs the full sign-off and every own check; it
+takes hours and runs outside CI. Single stages: `make place|cts|route|final
+NAME=dde_partition|sprat_dde`; each stage is redone only when the content of
+its inputs changes.
 
-The partition figures were measured on the RTL of commit `fa9ec00`, the top's
-placement on that of commit `7408916`, and the bench figures on commit
-`c8ce6c7`; the RTL has changed since only in its assertions. The run records
-in `runs/` give each run's details.
+The figures name the runs that made them. The run records in `runs/` give
+each run's details, and `runs/runs.csv` the table of runs.
