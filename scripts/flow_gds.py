@@ -42,6 +42,9 @@ def main():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
+    # No write date in the library header, so that the same layout gives the same file.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
     kit_cells = set()
     for path in args.gds:
         layout.read(path)
@@ -63,7 +66,7 @@ def main():
             if cell.name != name and cell.name not in kit_cells and not black_box:
                 cell.name = f"{name}_{cell.name}"
         renamed = os.path.join(os.path.dirname(os.path.abspath(args.out)), f"{name}_renamed.gds")
-        block.write(renamed)
+        block.write(renamed, save_options)
         overwrite = db.LoadLayoutOptions()
         overwrite.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
         layout.read(renamed, overwrite)
@@ -85,7 +88,7 @@ def main():
     if vias == 0:
         print("ERROR no via cells: the LEF files were not found")
         errors += 1
-    merged.write(args.out)
+    merged.write(args.out, save_options)
     return 1 if errors else 0
 
 
