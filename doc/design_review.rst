@@ -7,9 +7,10 @@ through it and reported faults with a failing case each. A second reading of
 the plan gave five more cases, and the fixes for those were reviewed in the
 same way. The table keeps the result. Tests named here are runs of the
 testbench (``+test=NAME``), RTL assertions, the project's own scripts or
-layout runs. Of these, the four-state simulation, gate-level simulation from
-random starts (its last run failed, see the open items) and the top's global
-route and IR analysis have not been run yet; every other one has.
+layout runs. All of them have been run. Gate-level simulation from random
+starts passes at the top and fails at the partition on its synthesised
+netlist from one start, and the top's IR drop is over its limit; both are
+open items of the sign-off runs.
 
 First review
 ------------
