@@ -83,3 +83,14 @@ padding (``-no_insertion_delay``), bring late gated branches forward by
 driving their gates from higher in the tree instead of delaying everything
 else, and balance with the tree's own buffer types and wire, checked at both
 corners.
+
+A trial tree for the next pass, built outside the flow from the same placement
+with ``-balance_levels -no_insertion_delay`` and no balance stage, had no
+delay chains and came out much shorter, but the gated groups still lag::
+
+    clk registers   1st percentile  median   99th percentile
+    SS              360 ps          526 ps   599 ps
+    FF              227 ps          325 ps   384 ps
+
+So the next tree starts there and brings the late gates forward, rather than
+delaying the early groups to the latest.
