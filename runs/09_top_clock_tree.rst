@@ -92,5 +92,8 @@ delay chains and came out much shorter, but the gated groups still lag::
     SS              360 ps          526 ps   599 ps
     FF              227 ps          325 ps   384 ps
 
-So the next tree starts there and brings the late gates forward, rather than
-delaying the early groups to the latest.
+A trial with the same options and the balance stage's measurement (before the
+partitions had their final views) put the gated groups 146 ps after the
+free-running registers on the median, 183 ps at the 90th percentile, so the
+spread above is mostly the gates. The next tree starts there and brings the
+late gates forward, rather than delaying the early groups to the latest.
