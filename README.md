@@ -119,7 +119,9 @@ own RTL checks, the flow through placement of the partition and its abstract,
 synthesis of the top, `signoff run --early` on every level and the floorplan
 check with its run on a spoiled database. `make signoff` builds both levels to
 GDS from a clean checkout and runs the full sign-off and every own check; it
-takes hours and runs outside CI. Single stages: `make place|cts|route|final
+takes hours and runs outside CI. It has not yet been run end to end in one go:
+each of its steps has been run through make, and every stage's stamp shows
+that the databases behind the figures here come from the committed flow. Single stages: `make place|cts|route|final
 NAME=dde_partition|sprat_dde`; each stage is redone only when the content of
 its inputs changes.
 
