@@ -87,7 +87,7 @@ pdn: floorplan
 
 place: pdn
 	$(STAGE) --stamp $(BUILD)/4_place.stamp --log $(BUILD)/logs/4_place.log $(CHECKED) \
-	  --inputs $(BUILD)/3_pdn.odb flow/load.tcl flow/scan_stitch.tcl flow/place.tcl $(call SETTINGS,PLACEMENT) $(SDC) $(LEVEL_INPUTS) \
+	  --inputs $(BUILD)/3_pdn.odb flow/load.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/place.tcl $(call SETTINGS,PLACEMENT) $(SDC) $(LEVEL_INPUTS) \
 	  --outputs $(BUILD)/4_place.odb $(BUILD)/reports/4_place_timing.txt \
 	  -- $(OPENROAD) flow/place.tcl
 

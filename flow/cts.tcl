@@ -36,6 +36,57 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none {*}$clock_tree_options
 
+# LONE REGISTERS
+# A sink cluster of one register gets no leaf buffer from the tree builder, so a register
+# placed apart from the others (chirp_op[2], in the pin channel between two SRAMs) hung
+# on a trunk net 75 um from its buffer. Each register on a net that also drives the tree
+# gets a leaf buffer of its own beside it.
+proc drives_tree {iterm} {
+  set inst [$iterm getInst]
+  if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {ICG*} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set lone 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set branches 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[drives_tree $iterm]} {
+      incr branches
+    } elseif {[[[$iterm getInst] getMaster] getType] eq "CORE" && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {!$branches} {
+    continue
+  }
+  foreach iterm $registers {
+    set register [$iterm getInst]
+    insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [get_pins "[$register getName]/[[$iterm getMTerm] getName]"] \
+      -buffer_name lone_leaf_$lone -net_name lone_leaf_net_$lone
+    set buffer [$block findInst lone_leaf_$lone]
+    [$block findNet lone_leaf_net_$lone] setSigType CLOCK
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "lone register [$register getName] on [$net getName] gets leaf buffer lone_leaf_$lone"
+    incr lone
+  }
+}
+
 # SRAM LEAVES
 # Only leaves of the free-running tree qualify: an SRAM must never hang behind a gate.
 proc driver_of {net} {
@@ -251,8 +302,9 @@ report_clock_skew > $build/reports/5_cts_skew_before_repair.txt
 # The flow can't time the scan inputs into chain heads behind a clock gate: function
 # holds scan_in by case analysis, and with scan_en at 1 the gates pass no edge in
 # OpenSTA. Sign-off found those heads short of hold in shift, so each scan input gets
-# the delay buffers of scan_input_delay_buffers after its port buffer. Shift's setup
-# budget on these paths is several nanoseconds.
+# the delay buffers of scan_input_delay_buffers after its port buffer, beside its loads,
+# so that the port buffer drives the long wire. Shift's setup budget on these paths is
+# several nanoseconds.
 if {[info exists scan_input_delay_buffers]} {
   set index 0
   foreach bterm [$block getBTerms] {
@@ -268,15 +320,25 @@ if {[info exists scan_input_delay_buffers]} {
       }
       set buffer [odb::dbInst_create $block $master scan_in_delay_$index]
       set delayed [odb::dbNet_create $block scan_in_delay_net_$index]
+      set sum_x 0
+      set sum_y 0
+      set loads 0
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
           $iterm disconnect
           $iterm connect $delayed
+          lassign [$iterm getAvgXY] found x y
+          if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+          }
+          incr sum_x $x
+          incr sum_y $y
+          incr loads
         }
       }
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $delayed
-      $buffer setLocation {*}[$previous getLocation]
+      $buffer setLocation [expr {$sum_x / max(1, $loads)}] [expr {$sum_y / max(1, $loads)}]
       $buffer setPlacementStatus PLACED
       set previous $buffer
       incr index
@@ -288,7 +350,10 @@ if {[info exists scan_input_delay_buffers]} {
 estimate_parasitics -placement
 
 # REPAIR
+# The chain inputs are released while repair_design buffers their wires, as in placement.
+unset_case_analysis [get_ports scan_in*]
 repair_design
+set_case_analysis 0 [get_ports scan_in*]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement

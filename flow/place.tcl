@@ -22,6 +22,7 @@ foreach port [get_ports {scan_en scan_in[*]}] {
     insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_$primary_tag -buffer_name ${base}_buffer -net_name ${base}_buffered
   }
 }
+source flow/scan_enable.tcl
 
 # REPAIR
 # The resizer leaves nets under case analysis alone, so the scan enable and chain inputs

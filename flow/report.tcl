@@ -58,3 +58,22 @@ foreach pin [all_registers -clock_pins] {
   puts $handle "[get_full_name $pin]\t$kind\t$early\t$late"
 }
 close $handle
+
+# SCAN ENABLE
+# Function and shift hold the scan enable by case analysis, so its slew is read here with
+# that released, at each corner.
+unset_case_analysis [get_ports scan_en]
+set worst 0
+set worst_pin ""
+set loads [get_pins -of_objects [get_nets -quiet {scan_en_buffered scan_enable_*_net}] -filter "direction == input"]
+foreach pin $loads {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+set handle [open $prefix.txt a]
+puts $handle [format "scan enable: %d pins, worst slew %.1f ps at %s" [llength $loads] $worst $worst_pin]
+close $handle
+report_check_types -max_slew -max_capacitance -violators >> $prefix.txt

@@ -45,11 +45,13 @@ set macro_y 0.576
 set pin_channel 9.72
 set macro_halo 2.0
 
-# Pins on M5 along the north edge, as spans in fractions of the die width.
+# Pins on M5 along the north edge, as spans in fractions of the die width. The chirp_
+# span is centred over the four chirp RAMs (27.5 to 104.1 um), and the smp_ span over
+# the overlap RAM and its neighbour.
 set pin_layer M5
 set pin_spans {
-  smp_     0.02 0.20
-  chirp_   0.23 0.48
+  smp_     0.02 0.17
+  chirp_   0.19 0.41
   clk      0.505 0.505
   rst_n    0.52 0.52
   pwr_     0.55 0.74
@@ -74,6 +76,8 @@ set clock_layers {M4 M6}
 # Chains by clock root, each at most 700 flops, stitched through bands of 5.4 um.
 set scan_chains {clk {0 1 2 3 4 5 6 7}}
 set scan_band 5.4
+set scan_enable_fanout 24
+set scan_enable_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # ABSTRACT
 set abstract_sdc constraints/dde_partition.func.sdc
@@ -84,6 +88,7 @@ set abstract_sdc constraints/dde_partition.func.sdc
 set clock_rc_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set sram_clock_lift 1

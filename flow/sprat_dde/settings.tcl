@@ -95,6 +95,8 @@ set clock_layers {M4 M7}
 # partitions' chains 0 to 31 pass through the partitions.
 set scan_chains {clk {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 48 49 50 51} reg_clk {47}}
 set scan_band 5.4
+set scan_enable_fanout 24
+set scan_enable_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # CLOCK TREE
 # As in the partition. Each partition's clock pin gets a branch from the clock port with
@@ -107,6 +109,7 @@ set partition_balance_step 10
 set clock_rc_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set sram_clock_lift 1
