@@ -78,8 +78,13 @@ foreach net [$block getNets] {
     set register [$iterm getInst]
     insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [get_pins "[$register getName]/[[$iterm getMTerm] getName]"] \
       -buffer_name lone_leaf_$lone -net_name lone_leaf_net_$lone
-    set buffer [$block findInst lone_leaf_$lone]
-    [$block findNet lone_leaf_net_$lone] setSigType CLOCK
+    set leaf [$iterm getNet]
+    $leaf setSigType CLOCK
+    foreach pin [$leaf getITerms] {
+      if {[$pin isOutputSignal]} {
+        set buffer [$pin getInst]
+      }
+    }
     $buffer setLocation {*}[$register getLocation]
     $buffer setPlacementStatus PLACED
     puts "lone register [$register getName] on [$net getName] gets leaf buffer lone_leaf_$lone"

@@ -65,7 +65,7 @@ close $handle
 unset_case_analysis [get_ports scan_en]
 set worst 0
 set worst_pin ""
-set loads [get_pins -of_objects [get_nets -quiet {scan_en_buffered scan_enable_*_net}] -filter "direction == input"]
+set loads [get_pins -of_objects [get_nets -quiet {scan_en_buffered* scan_enable_*_net*}] -filter "direction == input"]
 foreach pin $loads {
   set slew [get_property $pin slew_max]
   if {$slew > $worst} {

@@ -29,10 +29,12 @@ proc split_region {points limit} {
     [split_region [lrange $sorted $half end] $limit]]
 }
 
-set root [$block findNet scan_en_buffered]
-if {$root eq "NULL"} {
-  error "no scan_en_buffered net to build the scan enable tree from"
+set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+if {[llength $port_loads] != 1} {
+  error "scan_en drives [llength $port_loads] pins, not its port buffer alone"
 }
+set root [[[lindex $port_loads 0] getInst] findITerm Y]
+set root [$root getNet]
 set sinks {}
 foreach iterm [$root getITerms] {
   if {[$iterm isInputSignal]} {
