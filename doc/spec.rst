@@ -437,6 +437,44 @@ overflowed in global routing, and the 23 um strips of this outline route.
 - Supply comes from a 50 um checkerboard of VDD and VSS bumps landing on M9,
   each on a 16 um pad of M9 straps of its own net.
 
+Clock tree
+----------
+
+``clk`` enters on the west edge at 0.45 of the spine's height and ``reg_clk``
+beside it. Both trees are built by the tree builder from LVT buffers (BUFx4,
+BUFx8 and a BUFx12f root), with clusters of at most 20 registers within
+40 um, timed with M5 wire (19 ohm/um). Every level is checked at SS, where the
+tree is built, and at FF in the stage's reports.
+
+- A register that the clustering leaves alone gets a BUFx8 leaf of its own,
+  so no register clock pin hangs on a trunk net.
+- The SRAMs' clock pins are taken off the tree while it is built. Each then
+  gets a BUFx8 beside its pin, driven one level above the nearest
+  free-running leaf, so that the SRAM clocks a little before its registers and
+  its inputs need fewer hold buffers.
+- Clock gates are leaves of the tree, and each drives a branch of its own. In
+  the partition these groups come in up to 25 ps before the free-running
+  registers, and a group early by more than 10 ps gets a BUFx4 ahead of its
+  gate.
+- At the top the tree is built without insertion-delay padding. Its gated
+  groups then come in up to 190 ps after the free-running registers, from the
+  gate and its branch. The groups are brought to the median register, one
+  step a round for up to eight rounds: a gate later by more than 25 ps is
+  lifted one level up the tree (30 to 60 ps), and an early group gets a
+  BUFx4 ahead of its gate, or ahead of its registers at each leaf for the
+  free-running group. No chain of delay buffers is built, so the groups track
+  between SS and FF.
+- A partition's registers come in its view's clock latency after its pin
+  (195 ps at SS). The partitions' pins leave the top's tree and each gets a
+  branch of BUFx12f from the clock port, one every 60 um, along the west edge
+  and the partition's spine edge. All four branches have the length and
+  buffer count of the longest, the shorter ones running past their pin and
+  back, so they match at every corner. The top's tree and the partitions are
+  then aligned at SS by BUFx4 at the root of the top's tree or ahead of the
+  partition pins, whichever side is early.
+
+The figures of each build are in the clock tree run records.
+
 Power
 -----
 

@@ -40,10 +40,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # A sink cluster of one register gets no leaf buffer from the tree builder, so a register
 # placed apart from the others (chirp_op[2], in the pin channel between two SRAMs) hung
 # on a trunk net 75 um from its buffer. Each register on a net that also drives the tree
-# gets a leaf buffer of its own beside it.
+# gets a leaf buffer of its own beside it. Clock gates are sinks of a leaf like the
+# registers.
 proc drives_tree {iterm} {
   set inst [$iterm getInst]
-  if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {ICG*} [[$inst getMaster] getName]]} {
+  if {![string match {BUF*} [[$inst getMaster] getName]]} {
     return 0
   }
   foreach output [$inst getITerms] {
@@ -214,30 +215,30 @@ proc gate_of {net} {
   }
 }
 
-# Where the gated branches all come out late (the top), gate_balance_to_latest aligns
-# every group with the latest one instead, the free-running registers by buffers at the
-# entrance of their tree.
+# Where the gated branches come out late (the top), gate_lift aligns the groups with the
+# median register instead. A late gate's clock pin moves one level up the tree a round,
+# to the net that drives its buffer, and an early group gets a buffer ahead of it. Only clk registers are measured: reg_clk has a tree of its own.
 set rounds 3
 if {[info exists gate_balance_rounds]} {
   set rounds $gate_balance_rounds
 }
-set to_latest [expr {[info exists gate_balance_to_latest] && $gate_balance_to_latest}]
-set entrance ""
-if {$to_latest} {
-  foreach pin [all_registers -clock_pins] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] || [gate_of $net] ne ""} {
-      continue
-    }
-    while {![llength [$net getBTerms]]} {
-      set entrance [driver_of $net]
-      set net [[$entrance findITerm A] getNet]
-    }
-    break
+set lift [expr {[info exists gate_lift] && $gate_lift}]
+set measured [get_clocks clk]
+
+proc lift_gate {block gate} {
+  set pin [[$block findInst $gate] findITerm CLK]
+  set driver [driver_of [$pin getNet]]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return 0
   }
-  if {$entrance eq ""} {
-    error "no free-running register tree to delay"
+  set above [[$driver findITerm A] getNet]
+  if {[llength [$above getBTerms]]} {
+    return 0
   }
+  set name "$gate/CLK"
+  disconnect_pin [get_nets -of_objects [get_pins $name]] [get_pins $name]
+  connect_pin [get_nets [$above getName]] [get_pins $name]
+  return 1
 }
 
 set_propagated_clock [all_clocks]
@@ -245,39 +246,58 @@ set handle [open $build/reports/5_cts_gate_balance.txt w]
 for {set round 1} {$round <= $rounds} {incr round} {
   estimate_parasitics -placement
   set groups [dict create]
-  foreach pin [all_registers -clock_pins] {
+  set free_leaves [dict create]
+  foreach pin [all_registers -clock_pins -clock $measured] {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       continue
     }
-    set gate [gate_of [[sta::sta_to_db_pin $pin] getNet]]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set gate [gate_of $net]
     set time [get_property $pin arrival_max_rise]
     dict lappend groups $gate $time
+    if {$gate eq ""} {
+      dict lappend free_leaves [$net getName] $pin
+    }
   }
   set free [dict get $groups ""]
   set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
-  if {$to_latest} {
-    dict for {gate times} $groups {
-      set target [expr {max($target, [tcl::mathop::+ {*}$times] / [llength $times])}]
-    }
+  if {$lift} {
+    set all [lsort -real [concat {*}[dict values $groups]]]
+    set target [lindex $all [expr {[llength $all] / 2}]]
   }
   set moved 0
+  set lifts {}
   dict for {gate times} $groups {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts $handle [format "round %d %-50s %4d %6.1f ps %+6.1f" $round [expr {$gate eq "" ? "free-running" : $gate}] [llength $times] $mean [expr {$mean - $target}]]
-    if {$target - $mean > $gate_balance_step} {
-      set load [expr {$gate eq "" ? ($to_latest ? "[$entrance getName]/A" : "") : "$gate/CLK"}]
-      set count 1
-      if {[info exists gate_balance_stride]} {
-        set count [expr {max(1, int(($target - $mean) / $gate_balance_stride))}]
+    set action ""
+    if {$gate ne "" && $target - $mean > $gate_balance_step} {
+      insert_buffer -buffer_cell $gate_balance_buffer -load_pins [get_pins $gate/CLK] \
+        -buffer_name gate_delay_${round}_$moved -net_name gate_delay_net_${round}_$moved
+      set action delayed
+      incr moved
+    } elseif {$gate eq "" && $lift && $target - $mean > $gate_balance_step} {
+      # The free-running registers share their leaves with clock gates, so each leaf's
+      # registers get a buffer of their own.
+      set leaf 0
+      dict for {name pins} $free_leaves {
+        insert_buffer -buffer_cell $gate_balance_buffer -load_pins $pins \
+          -buffer_name free_delay_${round}_$leaf -net_name free_delay_net_${round}_$leaf
+        incr leaf
       }
-      if {$load ne ""} {
-        for {set k 0} {$k < $count} {incr k} {
-          set suffix [expr {$k ? "_$k" : ""}]
-          insert_buffer -buffer_cell $gate_balance_buffer -load_pins [get_pins $load] \
-            -buffer_name gate_delay_${round}_$moved$suffix -net_name gate_delay_net_${round}_$moved$suffix
-        }
-        incr moved
-      }
+      set action "delayed at $leaf leaves"
+      incr moved
+    } elseif {$gate ne "" && $lift && $mean - $target > $gate_lift_step} {
+      lappend lifts $gate
+      set action lifted
+    }
+    puts $handle [format "round %d %-60s %4d %6.1f ps %+6.1f %s" $round [expr {$gate eq "" ? "free-running" : $gate}] [llength $times] $mean [expr {$mean - $target}] $action]
+  }
+  # Pins move after the buffers are in, since the resizer needs its parasitics whole.
+  foreach gate $lifts {
+    if {[lift_gate $block $gate]} {
+      incr moved
+    } else {
+      puts $handle "round $round $gate is at the top of the tree"
     }
   }
   if {!$moved} {

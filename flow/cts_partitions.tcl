@@ -21,28 +21,44 @@ set port_x [$port_box xMin]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set step [expr {round($partition_branch_step * 1000)}]
 set master [[ord::get_db] findMaster $partition_branch_buffer]
+
+# Each branch runs up or down the west edge first, then along the partition's edge in
+# the strip that the spine's SRAMs leave free. Every branch is made as long as the
+# longest, with the same number of buffers: a shorter one runs past its pin and back.
+# The branches then match at every corner, where delay buffers would not.
+set centre_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set lane_x [expr {$port_x + 3000}]
+set longest 0
+foreach pin $partition_pins {
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set lane_y [expr {$pin_y + ($pin_y < $centre_y ? 1 : -1) * 3000}]
+  set longest [expr {max($longest, abs($lane_y - $port_y) + abs($pin_x - $lane_x))}]
+}
+set count [expr {max(1, int(ceil(double($longest) / $step)))}]
 set heads {}
 set index 0
 foreach pin $partition_pins {
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  # Up or down the west edge first, then along the partition's edge in the strip that
-  # the spine's SRAMs leave free.
-  set centre_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
   set lane_y [expr {$pin_y + ($pin_y < $centre_y ? 1 : -1) * 3000}]
-  set lane_x [expr {$port_x + 3000}]
   set rise [expr {abs($lane_y - $port_y)}]
-  set length [expr {$rise + abs($pin_x - $lane_x)}]
-  set count [expr {max(1, int(ceil(double($length) / $step)))}]
+  set run [expr {abs($pin_x - $lane_x)}]
+  set detour [expr {($longest - $rise - $run) / 2.0}]
   set net $port_net
   for {set k 1} {$k <= $count} {incr k} {
-    set along [expr {double($k) * $length / $count}]
+    set along [expr {double($k) * $longest / $count}]
     if {$along <= $rise} {
       set x $lane_x
       set y [expr {$port_y + ($lane_y > $port_y ? 1 : -1) * $along}]
     } else {
-      set x [expr {$lane_x + ($pin_x > $lane_x ? 1 : -1) * ($along - $rise)}]
+      set past [expr {$along - $rise}]
+      if {$past > $run + $detour} {
+        set past [expr {2 * ($run + $detour) - $past}]
+      }
+      set x [expr {$lane_x + $past}]
       set y $lane_y
     }
     set buffer [odb::dbInst_create $block $master partition_clock_buffer_${index}_$k]
@@ -73,17 +89,16 @@ proc partition_arrivals {pins latency} {
   }
   return $arrivals
 }
+# The median clk register of the top, the target of the gated branches too.
 proc register_mean {} {
   set times {}
-  foreach pin [all_registers -clock_pins] {
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      continue
-    }
-    if {[gate_of [[sta::sta_to_db_pin $pin] getNet]] eq ""} {
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       lappend times [get_property $pin arrival_max_rise]
     }
   }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set times [lsort -real $times]
+  return [lindex $times [expr {[llength $times] / 2}]]
 }
 
 set_propagated_clock [all_clocks]

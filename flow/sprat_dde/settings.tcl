@@ -115,13 +115,16 @@ set clock_cluster_diameter 40
 set sram_clock_lift 1
 set gate_balance_step 10
 set gate_balance_buffer BUFx4_ASAP7_75t_L
-# The tree builder brought the top's gated branches in up to 196 ps after the
-# free-running registers; with level balancing up to 96 ps. Every group is then
-# aligned with the latest, one BUFx4 a round.
-set clock_tree_flags {-balance_levels}
-set gate_balance_to_latest 1
-set gate_balance_rounds 12
-set gate_balance_stride 30
+# The tree is built without the tree builder's insertion-delay padding, whose delay
+# chains did not track between SS and FF. Its gated branches then come in up to 190 ps
+# after the free-running registers, from the gate and its own branch, so a late gate is
+# lifted one level up the tree a round.
+set clock_tree_flags {-balance_levels -no_insertion_delay}
+set gate_lift 1
+# One level up the tree takes 30 to 60 ps off a gate's branch, so a gate is lifted only
+# when it is later than that, or the groups swing round the median.
+set gate_lift_step 25
+set gate_balance_rounds 8
 # Chain heads lie behind clock gates near their inputs, as in the partition.
 set scan_input_delay_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set setup_margin 20
