@@ -7,6 +7,11 @@ file mkdir $build/abstract
 # clock-to-output and no arc carries the driver's delay.
 set ::views_without_driver 1
 read_constraints $abstract_sdc
+
+# Function holds the scan enable and the chain inputs by case analysis, which would
+# leave them without arcs in the view, and the top times its shift mode through it.
+unset_case_analysis [get_ports {scan_en scan_in*}]
+
 estimate_parasitics -placement
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/abstract/${design}_$corner.lib
 
