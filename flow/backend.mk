@@ -94,7 +94,8 @@ check-clock-tree-fails:
 # must fail.
 LEVEL_NETLISTS = $(BUILD)/$(1).v $(if $(filter sprat_dde,$(NAME)),build/dde_partition/$(1).v)
 
-.PHONY: scan-shift scan-shift-fails four-state four-state-fails ir-map ir-map-fails flat-timing flat-timing-fails signoff signoff-level level-checks
+.PHONY: scan-shift scan-shift-fails four-state four-state-fails ir-map ir-map-fails flat-timing flat-timing-fails \
+  view-check view-check-fails signoff signoff-level level-checks
 
 scan-shift:
 	python3 tests/scan_shift/run.py $(call LEVEL_NETLISTS,6_final) --top $(NAME)
@@ -132,6 +133,26 @@ flat-timing-fails: kit
 	! python3 scripts/flat_timing.py --out build/flat_timing_fails --jobs 4 $(FLAT_INPUTS) \
 	  $(foreach corner,SS FF,--top-spef $(corner)=$(SIGNED_PARTITION)/parasitics/$(corner).spef)
 
+# The level's timing views against its netlist at every port group, from the level's
+# sign-off outputs, with the partition's netlist in each copy at the top. The broken run
+# reads the FF view at SS and the SS view at FF. It counts only where every session ran
+# and the figures alone are over the tolerance.
+SIGNED_LEVEL = build/signoff/$(NAME)
+VIEW_INPUTS = --level $(NAME) --netlist $(SIGNED_LEVEL)/layout/final.v \
+  $(foreach corner,SS FF,--spef $(corner)=$(SIGNED_LEVEL)/parasitics/$(corner).spef) \
+  $(if $(filter sprat_dde,$(NAME)),--partition-netlist $(SIGNED_PARTITION)/layout/final.v \
+    $(foreach corner,SS FF,--partition-spef $(corner)=$(SIGNED_PARTITION)/parasitics/$(corner).spef))
+
+view-check: kit
+	python3 scripts/view_check.py --out build/view_check/$(NAME) --jobs 4 $(VIEW_INPUTS) \
+	  $(foreach corner,SS FF,--view $(corner)=$(VIEWS)/$(NAME)_$(corner).lib)
+
+view-check-fails: kit
+	! python3 scripts/view_check.py --out build/view_check_fails/$(NAME) --jobs 4 $(VIEW_INPUTS) \
+	  --view SS=$(VIEWS)/$(NAME)_FF.lib --view FF=$(VIEWS)/$(NAME)_SS.lib > /dev/null
+	grep -q ' OVER$$' build/view_check_fails/$(NAME)/view_check.txt
+	! grep -q '^FAIL\|^  FAIL' build/view_check_fails/$(NAME)/view_check.txt
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, then the own
 # checks. Every step runs, and the last line counts them, so that one failure hides no
@@ -139,8 +160,9 @@ flat-timing-fails: kit
 LEVEL_CHECKS := check-floorplan check-floorplan-fails check-clock-tree check-clock-tree-fails \
   scan-shift scan-shift-fails four-state four-state-fails ir-map ir-map-fails
 SIGNOFF_STEPS := views,dde_partition signoff-level,dde_partition level-checks,dde_partition \
+  view-check,dde_partition view-check-fails,dde_partition \
   final,sprat_dde signoff-level,sprat_dde level-checks,sprat_dde flat-timing,sprat_dde flat-timing-fails,sprat_dde \
-  own-checks,dde_partition
+  view-check,sprat_dde view-check-fails,sprat_dde own-checks,dde_partition
 
 signoff-level: final
 	signoff run signoff/$(NAME).toml -j $(SIGNOFF_CORES)

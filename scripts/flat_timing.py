@@ -34,15 +34,22 @@ def pairs(values, what):
 # The top netlist names the partition's pins by its own idea of the interface, so every
 # pin of every copy must be a port of the partition netlist, and every port must be wired.
 
-def partition_ports(path):
+def module_ports(path, module):
+    """(direction, range, name) of each port of the module, or None where it is missing."""
     text = open(path).read()
-    header = re.search(r"^module\s+dde_partition\s*\((.*?)\);", text, re.S | re.M)
-    if not header:
+    body = re.search(rf"^module\s+{re.escape(module)}\s*\(.*?\);(.*?)^endmodule", text, re.S | re.M)
+    if not body:
         return None
-    ports = set()
-    for names in re.findall(r"^\s*(?:input|output|inout)\s+(?:\[\d+:\d+\])?\s*([^;]+);", text, re.M):
-        ports.update(name.strip() for name in names.split(","))
+    ports = []
+    for direction, bits, names in re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\])?\s*([^;]+);",
+                                             body.group(1), re.M):
+        ports += [(direction, bits, name.strip()) for name in names.split(",")]
     return ports
+
+
+def partition_ports(path):
+    ports = module_ports(path, "dde_partition")
+    return None if ports is None else {name for _, _, name in ports}
 
 
 def instance_pins(path):
@@ -100,17 +107,17 @@ def liberty_copies(corners, folder):
 
 # SESSIONS
 
-def run_session(level, mode, corner, sdc, files, out):
+def run_session(level, mode, corner, sdc, files, out, script=SESSION):
+    """One sta session; every entry of files reaches it as FLAT_KEY."""
     folder = os.path.join(out, f"{level}_{mode}_{corner}")
     os.makedirs(folder, exist_ok=True)
     env = dict(os.environ, FLAT_LEVEL=level, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_SDC=sdc, FLAT_OUT=folder,
-               FLAT_LIBERTY=os.path.join(out, "liberty"),
-               FLAT_TOP_NETLIST=files["top_netlist"], FLAT_TOP_SPEF=files["top_spef"],
-               FLAT_PARTITION_NETLIST=files["partition_netlist"], FLAT_PARTITION_SPEF=files["partition_spef"])
+               FLAT_LIBERTY=os.path.join(out, "liberty"), FLAT_TOP_NETLIST="", FLAT_TOP_SPEF="")
+    env.update({f"FLAT_{key.upper()}": value for key, value in files.items()})
     started = time.time()
     log = os.path.join(folder, "session.log")
     with open(log, "w") as handle:
-        code = subprocess.run(["sta", "-no_splash", "-no_init", "-threads", "1", "-exit", SESSION],
+        code = subprocess.run(["sta", "-no_splash", "-no_init", "-threads", "1", "-exit", script],
                               stdout=handle, stderr=subprocess.STDOUT, env=env).returncode
     return {"level": level, "mode": mode, "corner": corner, "code": code, "log": log,
             "seconds": time.time() - started, "files": files}
@@ -128,6 +135,8 @@ def read_session(session):
                 stage = found["last_stage"] = fields[1]
             elif fields[0] == "internal_hold":
                 found["internal"][fields[1]] = fields[2:]
+            elif fields[0] == "port":
+                found.setdefault("ports", {})[fields[1]] = fields[2:]
             elif fields[0] == "annotation":
                 found.setdefault("annotation", {})[fields[1]] = (int(fields[2]), fields[3])
             elif fields[0] == "done":
