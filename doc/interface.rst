@@ -39,7 +39,9 @@ port                  dir   width  clock      use
 Scan chains 8p to 8p + 7 belong to partition ``p``, chains 32 to 46 and 48
 to 51 (19 chains) to the top's ``clk`` domain and chain 47 to its ``reg_clk``
 domain. The RTL declares
-the ports; the chains are stitched in layout.
+the ports; the chains are stitched in layout. The chain outputs are read only
+in shift. In function they show the last flop of each chain and have no setup
+budget (the Sprat-DDE specification, Port budgets).
 
 Sample input
 ------------

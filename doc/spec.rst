@@ -380,6 +380,49 @@ gates are the kit's ICG cell behind a wrapper, with the test enable on
 local reset, so a gated register always sees its synchronous reset. Chains
 hold at most 700 flops and one clock domain each.
 
+Port budgets
+------------
+
+A port budget is the part of a clock period that lies outside the level. It is
+counted at the slow corner from the mean clock arrival at the level's own
+registers. Every level is timed with a setup uncertainty of 30 ps, a hold
+uncertainty of 8 ps and 5% OCV, and every minimum delay is 0.
+
+============================================  ===========  ============  ======  ============
+ports                                         mode         clock         input   output
+============================================  ===========  ============  ======  ============
+``s_axis_``, ``m_axis_``                      func         ``clk``       450 ps  500 ps
+``reg_``                                      func         ``reg_clk``   4 ns    4 ns
+``scan_out``                                  func         its chain's           hold only
+top's ``rst_n`` and ``reg_rst_n``             func, shift  asynchronous  1 ns
+every other port but the clocks, ``scan_en``  shift        its clock     4 ns    4 ns
+partition ports but ``clk``                   func         ``clk``       600 ps  600 ps
+============================================  ===========  ============  ======  ============
+
+The top's resets are bounded from the pin to the first stage of their
+synchronizers, with no hold check. In function ``scan_en`` is held at 0 and
+the chain inputs, which reach only scan inputs, are held at 0 as well.
+
+The chain outputs have no setup budget in function. There a chain output
+shows the last flop of its chain, and the chip reads it only while the chains
+are shifted out at 100 MHz, which the 4 ns of shift mode covers. The value
+that a capture leaves in that flop is strobed in the first shift cycle after
+it. Function keeps the minimum delay on every chain output, so that its hold
+is checked as at any other clocked port.
+
+At a partition port the top's register, the spine wires and the repeaters
+take 600 ps of the ``clk`` period and the partition keeps 400 ps. The
+partition holds its own chain outputs to that budget in function too, which
+it meets, so that its timing view is written from constraints with no special
+case on those ports.
+
+The top times each partition through the partition's timing view. At every
+port the view must give the setup and hold requirement of an input, and the
+clock-to-output of an output, within 5 ps of the partition's netlist, in both
+modes at SS and FF. The 5 ps is what the hold uncertainty of 8 ps leaves after
+the 2.6 to 2.8 ps by which hold inside a partition moves between the
+partition timed alone and the flat top.
+
 Dropped segments
 ----------------
 

@@ -38,12 +38,9 @@ gds = "build/dde_partition/6_final.gds"
 lib = { slow = "$partition_views/dde_partition_SS.lib", typical = "$partition_views/dde_partition_TT.lib", fast = "$partition_views/dde_partition_FF.lib" }
 
 # SCAN PORT BUDGETS
-# In function the chain outputs carry register values, with the budgets of the other
-# outputs of their clock. The chain inputs are held low by case analysis there.
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.5]
+# The scan ports have a budget in shift only, which the limits give for every port. In
+# function the chain inputs are held low by case analysis, and the chain outputs, which
+# are read only in shift, have a minimum delay alone.
 
 # SCAN
 [[inserted]]
