@@ -72,11 +72,15 @@ final: $(subst _,-,$(LAST_ROUTING))
 	      $(if $(LEVEL_GDS),--block-gds dde_partition=$(LEVEL_GDS))'
 	$(call stage_reports,6_final)
 
-views: final
+define write_views
 	$(STAGE) --stamp $(VIEWS)/views.stamp --log $(BUILD)/logs/7_views.log $(CHECKED) \
-	  --inputs $(BUILD)/6_final.odb flow/load.tcl flow/views.tcl $(call SETTINGS,ABSTRACT) $(SDC) \
+	  --inputs $(LEVEL_INPUTS) $(BUILD)/6_final.odb flow/load.tcl flow/views.tcl $(call SETTINGS,SYNTHESIS) $(SDC) \
 	  --outputs $(VIEWS)/$(NAME).lef $(VIEWS)/$(NAME).v $(foreach corner,SS TT FF,$(VIEWS)/$(NAME)_$(corner).lib) \
 	  -- sh -c 'for corner in SS TT FF; do FLOW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
+endef
+
+views: final
+	$(write_views)
 
 # Func mode only: with scan_en held at 1, OpenSTA passes no edge through the clock
 # gates, so shift mode leaves the gated registers without an arrival.
@@ -162,3 +166,53 @@ signoff:
 	echo "signoff steps took $$(( $$(date +%s) - started )) s"; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# HAND-OFF
+# The views for chip integration, in build/handoff: the top's GDS, abstract, timing
+# models, netlist, parasitics and constraints, and the same of the partition with its
+# routed database. They are made from what make signoff leaves, the final databases of
+# both levels and the parasitics of their sign-off runs, and no earlier stage is run
+# again, so a missing input stops the target.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+.PHONY: final-views mode-constraints handoff check-handoff check-handoff-fails
+
+# The views of a level from its final database as it stands.
+final-views:
+	$(write_views)
+
+# Each mode's constraints as OpenSTA reads them on the extracted layout, with every port
+# delay resolved, for tools that lack the sign-off command's helpers.
+mode-constraints:
+	$(STAGE) --stamp $(VIEWS)/constraints.stamp --log $(BUILD)/logs/7_constraints.log $(CHECKED) \
+	  --inputs $(LEVEL_INPUTS) $(BUILD)/6_final.odb flow/load.tcl flow/mode_constraints.tcl $(call SETTINGS,SYNTHESIS) $(SDC) \
+	  --outputs $(foreach mode,$(HANDOFF_MODES),$(VIEWS)/$(NAME).$(mode).sdc) \
+	  -- sh -c 'for mode in $(HANDOFF_MODES); do FLOW_MODE=$$mode $(OPENROAD) flow/mode_constraints.tcl || exit 1; done'
+
+# One level's pieces into a folder: level, folder.
+define handoff_level
+	cp build/$(1)/6_final.gds $(2)/$(1).gds
+	cp build/$(1)/views/$(1).lef build/$(1)/views/$(1).v $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/views/$(1)_$(corner).lib) $(2)/
+	$(foreach corner,$(HANDOFF_CORNERS),cp build/signoff/$(1)/parasitics/$(corner).spef $(2)/$(1)_$(corner).spef &&) true
+	cp $(foreach mode,$(HANDOFF_MODES),build/$(1)/views/$(1).$(mode).sdc) $(2)/
+endef
+
+handoff:
+	$(MAKE) --no-print-directory final-views mode-constraints NAME=dde_partition
+	$(MAKE) --no-print-directory final-views mode-constraints NAME=sprat_dde
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/dde_partition
+	$(call handoff_level,sprat_dde,$(HANDOFF))
+	$(call handoff_level,dde_partition,$(HANDOFF)/dde_partition)
+	cp build/dde_partition/6_final.odb $(HANDOFF)/dde_partition/dde_partition.odb
+	cp build/dde_partition/6_final.def $(HANDOFF)/dde_partition/dde_partition.def
+	$(MAKE) --no-print-directory check-handoff
+
+check-handoff:
+	python3 scripts/check_handoff.py $(HANDOFF)
+
+# The check must fail on a copy with the top's LEF emptied and a SPEF taken away.
+check-handoff-fails:
+	python3 scripts/check_handoff.py $(HANDOFF) --selftest build/handoff_broken

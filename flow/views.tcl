@@ -3,18 +3,141 @@ open_checkpoint $build/6_final.odb
 file mkdir $build/views
 
 # TIMING VIEW
-# One corner a session from the extracted layout, and no driving cell on the ports, so
-# that each view keeps its own clock-to-output and no arc carries the driver's delay.
+# One corner a session from the extracted layout. write_timing_model counts an input's
+# driving cell into every arc from that input, so set_driving_cell is ignored while the
+# level's constraints are read, and each view keeps only its own delays.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set ::clock_tree_built 1
 set ::views_without_driver 1
-read_constraints $abstract_sdc
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+read_constraints $sdc_func
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
 
+# The physical views are written once, in the slow corner's session.
+if {$corner ne "SS"} {
+  exit
+}
+
 # PHYSICAL VIEW
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
-  write_verilog $build/views/$design.v
+set lef_path $build/views/$design.lef
+write_abstract_lef -bloat_occupied_layers $lef_path
+
+# Fill, tap and decap cells have no signal pins and stay out of the netlist.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signals 0
+    foreach pin [$master getMTerms] {
+      if {[$pin getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {!$signals} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/views/$design.v
+
+# TOP LAYERS
+# The bloated abstract covers every layer that the block uses. Where the block keeps M7
+# tracks for the chip, as routing blockages, only the strips between them are
+# obstructed, and where its grid reaches M9 the supply pins are its own M8 and M9
+# shapes, bump pads included, in place of the straps' ends at the edge.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$block getDefUnits]
+set die [$block getDieArea]
+proc microns {value} {
+  return [format %.3f [expr {double($value) / $::units}]]
+}
+
+set reserved {}
+foreach blockage [$block getObstructions] {
+  set box [$blockage getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend reserved [list [$box xMin] [$box xMax]]
+  }
+}
+set reserved [lsort -integer -index 0 $reserved]
+
+set supply_shapes {}
+set top_grid 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer in {M8 M9}} {
+        dict lappend supply_shapes [$net getName] [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$layer eq "M9"} {
+          set top_grid 1
+        }
+      }
+    }
+  }
+}
+
+if {[llength $reserved] || $top_grid} {
+  set handle [open $lef_path]
+  set text [read $handle]
+  close $handle
+
+  if {$top_grid} {
+    dict for {name shapes} $supply_shapes {
+      set use [expr {[[$block findNet $name] getSigType] eq "POWER" ? "POWER" : "GROUND"}]
+      set pin "  PIN $name\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n"
+      foreach layer {M9 M8} {
+        append pin "      LAYER $layer ;\n"
+        foreach shape $shapes {
+          lassign $shape shape_layer x0 y0 x1 y1
+          if {$shape_layer eq $layer} {
+            append pin "        RECT  [microns $x0] [microns $y0] [microns $x1] [microns $y1] ;\n"
+          }
+        }
+      }
+      append pin "    END\n  END $name\n"
+      if {![regsub "  PIN $name\n.*?  END $name\n" $text $pin text]} {
+        error "abstract: no pin $name to replace"
+      }
+    }
+    foreach layer {M8 M9} {
+      if {![regsub "    LAYER $layer ;\n(     RECT \[^\n\]*\n)+" $text "" text]} {
+        error "abstract: no $layer obstruction to replace"
+      }
+    }
+  }
+
+  if {[llength $reserved]} {
+    set strips ""
+    set x [$die xMin]
+    foreach span $reserved {
+      lassign $span x0 x1
+      if {$x0 > $x} {
+        append strips "     RECT  [microns $x] [microns [$die yMin]] [microns $x0] [microns [$die yMax]] ;\n"
+      }
+      set x [expr {max($x, $x1)}]
+    }
+    if {$x < [$die xMax]} {
+      append strips "     RECT  [microns $x] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]] ;\n"
+    }
+    if {![regsub "    LAYER M7 ;\n(     RECT \[^\n\]*\n)+" $text "    LAYER M7 ;\n$strips" text]} {
+      error "abstract: no M7 obstruction to replace"
+    }
+  }
+
+  set handle [open $lef_path w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "Abstract: [llength $reserved] M7 tracks kept free, supply pins on M8 and M9: $top_grid"
 }

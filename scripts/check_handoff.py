@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+import argparse
+import shutil
+import sys
+from pathlib import Path
+
+TOP = "sprat_dde"
+PARTITION = "dde_partition"
+CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
+GDS_HEADER = b"\x00\x06\x00\x02"
+
+
+# PIECES
+# Each file with text that must stand in its first megabyte, or bytes that must start
+# it. The LEF is read whole, since its supply pins follow the signal pins.
+def pieces(level):
+    found = {
+        f"{level}.gds": ("start", GDS_HEADER),
+        f"{level}.lef": ("text", f"MACRO {level}"),
+        f"{level}.v": ("text", f"module {level}"),
+    }
+    for corner in CORNERS:
+        found[f"{level}_{corner}.lib"] = ("text", f'cell ("{level}")')
+        found[f"{level}_{corner}.spef"] = ("text", f'*DESIGN "{level}"')
+    for mode in MODES:
+        found[f"{level}.{mode}.sdc"] = ("text", "create_clock")
+    return found
+
+
+def expected():
+    found = pieces(TOP)
+    found[f"{TOP}.lef"] = ("whole", ("MACRO sprat_dde", "PIN VDD", "PIN VSS", "LAYER M9", "LAYER M7"))
+    for name, probe in pieces(PARTITION).items():
+        found[f"{PARTITION}/{name}"] = probe
+    found[f"{PARTITION}/{PARTITION}.odb"] = ("start", b"")
+    found[f"{PARTITION}/{PARTITION}.def"] = ("text", f"DESIGN {PARTITION}")
+    return found
+
+
+def check(folder):
+    faults = []
+    for name, (kind, wanted) in expected().items():
+        path = folder / name
+        if not path.is_file():
+            faults.append(f"{name}: missing")
+            continue
+        if path.stat().st_size == 0:
+            faults.append(f"{name}: empty")
+            continue
+        if kind == "whole":
+            text = path.read_text(errors="replace")
+            faults += [f"{name}: no '{item}'" for item in wanted if item not in text]
+            continue
+        with open(path, "rb") as handle:
+            head = handle.read(1 << 20)
+        if kind == "start" and not head.startswith(wanted):
+            faults.append(f"{name}: does not start as a {path.suffix[1:].upper()} file")
+        if kind == "text" and wanted.encode() not in head:
+            faults.append(f"{name}: no '{wanted}' in its first megabyte")
+    return faults
+
+
+# A copy of the hand-off with the top's LEF emptied and one of the partition's parasitics
+# files taken away must give exactly those two faults.
+def selftest(folder, scratch):
+    shutil.rmtree(scratch, ignore_errors=True)
+    for name in expected():
+        target = scratch / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        if (folder / name).is_file():
+            target.symlink_to((folder / name).resolve())
+    (scratch / f"{TOP}.lef").unlink()
+    (scratch / f"{TOP}.lef").write_text("")
+    (scratch / f"{PARTITION}/{PARTITION}_FF.spef").unlink()
+    faults = check(scratch)
+    wanted = [f"{TOP}.lef: empty", f"{PARTITION}/{PARTITION}_FF.spef: missing"]
+    for fault in faults:
+        print(f"broken copy: {fault}")
+    return sorted(faults) == sorted(wanted)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Every piece of the hand-off is there and has content.")
+    parser.add_argument("folder", type=Path)
+    parser.add_argument("--selftest", type=Path, metavar="SCRATCH",
+                        help="check a broken copy, made in SCRATCH, which must fail")
+    args = parser.parse_args()
+    if args.selftest:
+        if not selftest(args.folder, args.selftest):
+            sys.exit("the broken copy did not give exactly its two faults")
+        print("the broken copy fails as it should")
+        return
+    faults = check(args.folder)
+    for fault in faults:
+        print(fault)
+    if faults:
+        sys.exit(f"hand-off in {args.folder}: {len(faults)} of {len(expected())} pieces missing or wrong")
+    print(f"hand-off in {args.folder}: {len(expected())} pieces present")
+
+
+if __name__ == "__main__":
+    main()
