@@ -213,6 +213,7 @@ handoff:
 check-handoff:
 	python3 scripts/check_handoff.py $(HANDOFF)
 
-# The check must fail on a copy with the top's LEF emptied and a SPEF taken away.
+# The check must fail on a copy with the top's LEF emptied, a SPEF taken away and the
+# partition's netlist in place of the top's.
 check-handoff-fails:
 	python3 scripts/check_handoff.py $(HANDOFF) --selftest build/handoff_broken

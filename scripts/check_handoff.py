@@ -38,8 +38,16 @@ def expected():
     return found
 
 
-def check(folder):
+# The parasitics are those of the sign-off runs, so each level's netlist must be the one
+# that its sign-off run exported, or they name other nets.
+def check(folder, signoff):
     faults = []
+    for level, netlist in ((TOP, f"{TOP}.v"), (PARTITION, f"{PARTITION}/{PARTITION}.v")):
+        exported = signoff / level / "layout" / "final.v"
+        if not exported.is_file():
+            faults.append(f"{netlist}: no netlist of the sign-off run at {exported}")
+        elif (folder / netlist).is_file() and (folder / netlist).read_bytes() != exported.read_bytes():
+            faults.append(f"{netlist}: not the netlist of the sign-off run, whose parasitics are handed off")
     for name, (kind, wanted) in expected().items():
         path = folder / name
         if not path.is_file():
@@ -61,9 +69,10 @@ def check(folder):
     return faults
 
 
-# A copy of the hand-off with the top's LEF emptied and one of the partition's parasitics
-# files taken away must give exactly those two faults.
-def selftest(folder, scratch):
+# A copy of the hand-off with the top's LEF emptied, one of the partition's parasitics
+# files taken away and the partition's netlist in place of the top's must give exactly
+# the faults that these make.
+def selftest(folder, scratch, signoff):
     shutil.rmtree(scratch, ignore_errors=True)
     for name in expected():
         target = scratch / name
@@ -73,8 +82,12 @@ def selftest(folder, scratch):
     (scratch / f"{TOP}.lef").unlink()
     (scratch / f"{TOP}.lef").write_text("")
     (scratch / f"{PARTITION}/{PARTITION}_FF.spef").unlink()
-    faults = check(scratch)
-    wanted = [f"{TOP}.lef: empty", f"{PARTITION}/{PARTITION}_FF.spef: missing"]
+    (scratch / f"{TOP}.v").unlink()
+    (scratch / f"{TOP}.v").symlink_to((folder / f"{PARTITION}/{PARTITION}.v").resolve())
+    faults = check(scratch, signoff)
+    wanted = [f"{TOP}.lef: empty", f"{PARTITION}/{PARTITION}_FF.spef: missing",
+              f"{TOP}.v: not the netlist of the sign-off run, whose parasitics are handed off",
+              f"{TOP}.v: no 'module {TOP}' in its first megabyte"]
     for fault in faults:
         print(f"broken copy: {fault}")
     return sorted(faults) == sorted(wanted)
@@ -83,15 +96,16 @@ def selftest(folder, scratch):
 def main():
     parser = argparse.ArgumentParser(description="Every piece of the hand-off is there and has content.")
     parser.add_argument("folder", type=Path)
+    parser.add_argument("--signoff", type=Path, default=Path("build/signoff"), help="the sign-off runs' folder")
     parser.add_argument("--selftest", type=Path, metavar="SCRATCH",
                         help="check a broken copy, made in SCRATCH, which must fail")
     args = parser.parse_args()
     if args.selftest:
-        if not selftest(args.folder, args.selftest):
-            sys.exit("the broken copy did not give exactly its two faults")
+        if not selftest(args.folder, args.selftest, args.signoff):
+            sys.exit("the broken copy did not give exactly its faults")
         print("the broken copy fails as it should")
         return
-    faults = check(args.folder)
+    faults = check(args.folder, args.signoff)
     for fault in faults:
         print(fault)
     if faults:
