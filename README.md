@@ -125,5 +125,11 @@ that the databases behind the figures here come from the committed flow. Single 
 NAME=dde_partition|sprat_dde`; each stage is redone only when the content of
 its inputs changes.
 
+`make handoff` then writes the views for chip integration to `build/handoff` from
+what `make signoff` left: GDS, LEF abstract, Liberty at SS, TT and FF, netlist,
+SPEF and the constraints of each mode for the top, and the same with the routed
+database for the partition. The Sprat-DDE integration notes give
+the pins, the M7 reservation, the supply, clocks, budgets, resets and scan.
+
 The figures name the runs that made them. The run records in `runs/` give
 each run's details, and `runs/runs.csv` the table of runs.
