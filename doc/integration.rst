@@ -290,9 +290,10 @@ Notes on the views:
   included, is empty.
 - The three parasitics files of a level are one extraction, since the kit's
   extraction rules have one corner.
-- The timing models are written from the func constraints. The block's
-  registers are timed at SS and FF in both modes by sign-off, and the models
-  do not cover the shift mode.
+- The timing models are written from the func constraints with their
+  driving cell ignored, which would otherwise be counted into every arc. A
+  trial FF model written with it had setup and clock-to-output arcs 15 to 18
+  ps longer. The models do not cover the shift mode.
 - The mode constraints are written by OpenSTA and carry no comments. The
   reason for every timing exception stands in the project's constraint files,
   of which they are a resolved copy.
