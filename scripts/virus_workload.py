@@ -74,6 +74,9 @@ TOP_MODULES = ["sprat_dde", "dde_reg_port", "dde_reg_file", "dde_s_link", "dde_d
                "dde_t_collect_ram", "dde_t_tree_ram", "dde_sram_256x256", "dde_tree_sum", "dde_t_operand_fifo",
                "dde_t_shifter", "dde_t_lanes", "dde_t_row_stage", "dde_output"]
 
+SHARED_MODULES = ["dde_clock_gate", "dde_sync", "dde_reset_sync"]
+OTHER_FILES = ["sprat_dde_tb", "models", "ICGx2_ASAP7_75t_R"]
+
 VERILATOR_FLAGS = ["--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                    "-Wno-MODDUP", "-Wno-TIMESCALEMOD"]
 
@@ -240,6 +243,9 @@ def report(srams, toggles, counts, text, test):
 
     # Toggle activity
     transitions, bits, port = toggles
+    unlisted = set(bits) - set(PARTITION_MODULES + TOP_MODULES + SHARED_MODULES + OTHER_FILES)
+    if unlisted:
+        sys.exit(f"toggle counts of modules in no group: {' '.join(sorted(unlisted))}")
     rows = []
     for level, modules in (("partition", PARTITION_MODULES), ("top", TOP_MODULES)):
         level_transitions = level_bits = 0
