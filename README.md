@@ -98,6 +98,11 @@ Open (figures in `signoff/pending` and the run records):
   reset synchronizer has settled).
 - The top's own logic is 2.2 times its planned size, most of it in the
   collector's staging and the tree's RAM port registers.
+- The workload run that sets the sign-off power is the power virus in kind
+  but not at its peak: the transform banks are accessed in 76% of the cycles
+  while frames run, and a quarter of the run has no transform pass
+  (`runs/ir/virus_workload.rst`). The SRAMs are counted at one access per
+  cycle whatever their rate, so the IR estimates are not understated by it.
 
 RTL freeze: the RTL is frozen at commit `887e5b9`. Later RTL changes need a
 reason from a report, a review or a failing test. One is known: the
