@@ -18,7 +18,8 @@ Pins
 ----
 
 Every signal pin is a 0.24 x 0.024 um M4 shape on the die edge. The spans
-are measured from the south edge of the block in the top's final layout.
+are measured from the south edge of the block in the top's final layout (top
+run 10).
 
 ===================  =====  ===========  =====  ===========================================
 group                edge   layer        pins   span (um from the south edge)
@@ -53,7 +54,7 @@ about 2,310 in all, which is a third of the 6,993 M7 tracks across the block.
 The top's own M7 (signal routing and the power straps) lies between the
 strips: in the final DEF no M7 wire or via of the top lies inside a strip. The abstract obstructs M7 only between the strips, so the chip's
 router sees them as free. The floorplan check measured 33.2% of the M7
-tracks free over the die (top run 7).
+tracks free over the die at the placement of the same outline (top run 7).
 
 Supply
 ------
@@ -230,7 +231,9 @@ Scan
 ----
 
 The block has 52 muxed-flop scan chains with one clock domain each. Every
-register is on a chain except the reset synchronizers.
+register is on a chain except the reset synchronizers. The chains are
+stitched at placement, and their lengths are those counted there (partition
+run 10, top run 7).
 
 ==========================  =====================  ===============  ==================
 chains                      domain                 flops a chain    where
