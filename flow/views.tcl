@@ -50,7 +50,6 @@ write_verilog -remove_cells $physical $build/views/$design.v
 # obstructed, and where its grid reaches M9 the supply pins are its own M8 and M9
 # shapes, bump pads included, in place of the straps' ends at the edge.
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set units [$block getDefUnits]
 set die [$block getDieArea]
 proc microns {value} {
@@ -139,5 +138,5 @@ if {[llength $reserved] || $top_grid} {
   set handle [open $lef_path w]
   puts -nonewline $handle $text
   close $handle
-  puts "Abstract: [llength $reserved] M7 tracks kept free, supply pins on M8 and M9: $top_grid"
+  puts "Abstract: [llength $reserved] M7 strips kept free, supply pins on M8 and M9: $top_grid"
 }
