@@ -98,6 +98,11 @@ Open (figures in `signoff/pending` and the run records):
   reset synchronizer has settled).
 - The top's own logic is 2.2 times its planned size, most of it in the
   collector's staging and the tree's RAM port registers.
+- The workload run that sets the sign-off power is the power virus in kind
+  but not at its peak: the transform banks are accessed in 76% of the cycles
+  while frames run, and a quarter of the run has no transform pass
+  (`runs/ir/virus_workload.rst`). The SRAMs are counted at one access per
+  cycle whatever their rate, so the IR estimates are not understated by it.
 
 RTL freeze: the RTL is frozen at commit `887e5b9`. Later RTL changes need a
 reason from a report, a review or a failing test. One is known: the
@@ -124,6 +129,12 @@ each of its steps has been run through make, and every stage's stamp shows
 that the databases behind the figures here come from the committed flow. Single stages: `make place|cts|route|final
 NAME=dde_partition|sprat_dde`; each stage is redone only when the content of
 its inputs changes.
+
+`make handoff` then writes the views for chip integration to `build/handoff` from
+what `make signoff` left: GDS, LEF abstract, Liberty at SS, TT and FF, netlist,
+SPEF and the constraints of each mode for the top, and the same with the routed
+database for the partition. The Sprat-DDE integration notes give
+the pins, the M7 reservation, the supply, clocks, budgets, resets and scan.
 
 The figures name the runs that made them. The run records in `runs/` give
 each run's details, and `runs/runs.csv` the table of runs.
