@@ -126,6 +126,8 @@ proc free_running {net} {
   }
 }
 
+set lift [expr {[info exists gate_lift] && $gate_lift}]
+set hang_srams {
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -192,6 +194,12 @@ foreach pin $sram_pins {
 close $handle
 detailed_placement
 global_connect
+}
+# With gate_lift the free-running registers may be delayed, so the SRAMs are hung after
+# the balance, on the leaves as they then stand.
+if {!$lift} {
+  eval $hang_srams
+}
 
 # GATED BRANCHES
 # The tree builder balances each gate's branch on its own, and those registers came out
@@ -222,23 +230,34 @@ set rounds 3
 if {[info exists gate_balance_rounds]} {
   set rounds $gate_balance_rounds
 }
-set lift [expr {[info exists gate_lift] && $gate_lift}]
 set measured [get_clocks clk]
 
-proc lift_gate {block gate} {
+# A lift is refused where the net above already has gate_lift_fanout loads, since each
+# gate adds a stub to it, and a buffer left with no load is removed.
+proc lift_gate {block gate lifted} {
   set pin [[$block findInst $gate] findITerm CLK]
-  set driver [driver_of [$pin getNet]]
+  set below [$pin getNet]
+  set driver [driver_of $below]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    return 0
+    return ""
   }
   set above [[$driver findITerm A] getNet]
-  if {[llength [$above getBTerms]]} {
-    return 0
+  if {[llength [$above getBTerms]] || [lsearch -exact $lifted [$above getName]] >= 0 ||
+      [llength [$above getITerms]] > $::gate_lift_fanout} {
+    return ""
   }
   set name "$gate/CLK"
   disconnect_pin [get_nets -of_objects [get_pins $name]] [get_pins $name]
   connect_pin [get_nets [$above getName]] [get_pins $name]
-  return 1
+  if {[llength [$below getITerms]] == 1} {
+    set cell [get_cells [$driver getName]]
+    set net [get_nets [$below getName]]
+    disconnect_pin [get_nets [$above getName]] [get_pins [$driver getName]/A]
+    disconnect_pin $net [get_pins [$driver getName]/Y]
+    delete_instance $cell
+    delete_net $net
+  }
+  return [$above getName]
 }
 
 set_propagated_clock [all_clocks]
@@ -277,10 +296,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
       incr moved
     } elseif {$gate eq "" && $lift && $target - $mean > $gate_balance_step} {
       # The free-running registers share their leaves with clock gates, so each leaf's
-      # registers get a buffer of their own.
+      # registers get a leaf buffer of their own.
       set leaf 0
       dict for {name pins} $free_leaves {
-        insert_buffer -buffer_cell $gate_balance_buffer -load_pins $pins \
+        insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $pins \
           -buffer_name free_delay_${round}_$leaf -net_name free_delay_net_${round}_$leaf
         incr leaf
       }
@@ -293,19 +312,52 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts $handle [format "round %d %-60s %4d %6.1f ps %+6.1f %s" $round [expr {$gate eq "" ? "free-running" : $gate}] [llength $times] $mean [expr {$mean - $target}] $action]
   }
   # Pins move after the buffers are in, since the resizer needs its parasitics whole.
+  # One gate a net a round, so that each lift is timed before the next.
+  set lifted {}
   foreach gate $lifts {
-    if {[lift_gate $block $gate]} {
+    set net [lift_gate $block $gate $lifted]
+    if {$net ne ""} {
+      lappend lifted $net
       incr moved
     } else {
-      puts $handle "round $round $gate is at the top of the tree"
+      puts $handle "round $round $gate stays"
     }
   }
   if {!$moved} {
     break
   }
 }
+
+# The groups as they stand after the last round. A group still more than
+# gate_balance_window from the median stops the stage.
+if {$lift} {
+  estimate_parasitics -placement
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins -clock $measured] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      dict lappend groups [gate_of [[sta::sta_to_db_pin $pin] getNet]] [get_property $pin arrival_max_rise]
+    }
+  }
+  set all [lsort -real [concat {*}[dict values $groups]]]
+  set target [lindex $all [expr {[llength $all] / 2}]]
+  set outside {}
+  dict for {gate times} $groups {
+    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+    puts $handle [format "final %-60s %4d %+6.1f" [expr {$gate eq "" ? "free-running" : $gate}] [llength $times] $offset]
+    if {abs($offset) > $gate_balance_window} {
+      lappend outside $gate
+    }
+  }
+  if {[llength $outside]} {
+    close $handle
+    error "clock groups more than $gate_balance_window ps from the median register: $outside"
+  }
+}
 close $handle
 detailed_placement
+if {$lift} {
+  eval $hang_srams
+}
 
 # PARTITION BRANCHES
 if {[llength $partition_pins]} {

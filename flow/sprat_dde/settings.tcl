@@ -124,6 +124,8 @@ set gate_lift 1
 # One level up the tree takes 30 to 60 ps off a gate's branch, so a gate is lifted only
 # when it is later than that, or the groups swing round the median.
 set gate_lift_step 25
+set gate_lift_fanout 6
+set gate_balance_window 40
 set gate_balance_rounds 8
 # Chain heads lie behind clock gates near their inputs, as in the partition.
 set scan_input_delay_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
