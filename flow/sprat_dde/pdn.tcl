@@ -30,13 +30,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's own V6 arrays break the cut spacing rule, so the pitch is set.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $landing_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 
 # PARTITION LANDINGS
 # The top's M7 straps land on the partitions' M6 supply pins.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells dde_partition -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $landing_cut_pitch
 
 # SRAM GRID
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_256x256 \
@@ -45,9 +45,9 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# BUMP PADS
-# pdngen has no checkerboard, so the pads and their V8 arrays are drawn here. The V8 cut
-# pitch of 0.114 um keeps clear of the deck's spacing rule.
+# M9 MESH AND BUMP PADS
+# pdngen has no checkerboard, so M9 and its V8 arrays are drawn here. The V8 cut pitch
+# of 0.114 um keeps clear of the deck's spacing rule.
 set m9 [[ord::get_db_tech] findLayer M9]
 set m8 [[ord::get_db_tech] findLayer M8]
 set v8 [[ord::get_db_tech] findLayer V8]
@@ -73,38 +73,84 @@ set rows [expr {int(($die_height - $pad_size) / $bump_pitch) + 1}]
 set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 set strap_step [expr {($pad_size - $m9_width) / ($pad_straps - 1)}]
-foreach net {VDD VSS} {
-  set swire($net) [odb::dbSWire_create [$block findNet $net] ROUTED]
-}
-set handle [open $build/reports/3_pdn_bumps.txt w]
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
-    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-    set centre_x [expr {$first_x + $column * $bump_pitch}]
-    set centre_y [expr {$first_y + $row * $bump_pitch}]
-    set bottom [expr {$centre_y - $pad_size / 2}]
-    set top [expr {$centre_y + $pad_size / 2}]
-    puts $handle [format "%s %.3f %.3f" $net $centre_x $centre_y]
+set m9_gap [expr {$strap_step - $m9_width}]
 
-    # M8 straps of the pad's net under it.
-    set landings {}
-    set offset [expr {$net eq "VDD" ? $m8_offset_vdd : $m8_offset_vdd + $m8_pitch / 2}]
-    for {set y $offset} {$y < $die_height} {set y [expr {$y + $m8_pitch}]} {
-      if {$y - $m8_width / 2 >= $bottom && $y + $m8_width / 2 <= $top} {
-        lappend landings $y
+# M8 straps of each net as pdngen drew them
+foreach net {VDD VSS} {
+  set m8_rows($net) {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m8} {
+        lappend m8_rows($net) [list [$box yMin] [$box yMax]]
       }
     }
+  }
+  set m8_rows($net) [lsort -unique $m8_rows($net)]
+}
+
+# Pad columns: the pad's straps run on, as the pad's net, to within half a gap of the
+# halfway line to the next pad of the column, which is of the other net.
+set straps {}
+set handle [open $build/reports/3_pdn_bumps.txt w]
+for {set column 0} {$column < $columns} {incr column} {
+  set centre_x [expr {$first_x + $column * $bump_pitch}]
+  for {set row 0} {$row < $rows} {incr row} {
+    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    set centre_y [expr {$first_y + $row * $bump_pitch}]
+    puts $handle [format "%s %.3f %.3f" $net $centre_x $centre_y]
+    set bottom [expr {$row == 0 ? 0.0 : $centre_y - ($bump_pitch - $m9_gap) / 2}]
+    set top [expr {$row == $rows - 1 ? $die_height : $centre_y + ($bump_pitch - $m9_gap) / 2}]
     for {set strap 0} {$strap < $pad_straps} {incr strap} {
-      set left [expr {$centre_x - $pad_size / 2 + $strap * $strap_step}]
-      odb::dbSBox_create $swire($net) $m9 [expr {round($left * $units)}] [expr {round($bottom * $units)}] \
-        [expr {round(($left + $m9_width) * $units)}] [expr {round($top * $units)}] STRIPE
-      foreach y $landings {
-        odb::dbSBox_create $swire($net) $via [expr {round(($left + $m9_width / 2) * $units)}] [expr {round($y * $units)}] STRIPE
-      }
+      set x [expr {$centre_x - ($pad_size - $m9_width) / 2 + $strap * $strap_step}]
+      lappend straps [list $net $x $bottom $top]
     }
   }
 }
 close $handle
+
+# Between pad columns: full-height straps of alternate nets at the pad's step, and one
+# more on the halfway line.
+set side [expr {($pad_size - $m9_width) / 2}]
+set offsets {}
+for {set offset [expr {$side + $strap_step}]} {$offset + $m9_width + $m9_gap <= $bump_pitch / 2} \
+  {set offset [expr {$offset + $strap_step}]} {
+  lappend offsets $offset
+}
+set free_columns {}
+for {set column 0} {$column < $columns} {incr column} {
+  set centre_x [expr {$first_x + $column * $bump_pitch}]
+  foreach offset [concat $offsets [expr {$bump_pitch / 2}]] {
+    foreach x [list [expr {$centre_x - $offset}] [expr {$centre_x + $offset}]] {
+      if {$x - $m9_width / 2 >= 0 && $x + $m9_width / 2 <= $die_width} {
+        lappend free_columns [format %.3f $x]
+      }
+    }
+  }
+}
+set index 0
+foreach x [lsort -real -unique $free_columns] {
+  lappend straps [list [expr {$index % 2 == 0 ? "VDD" : "VSS"}] $x 0.0 $die_height]
+  incr index
+}
+
+# Each strap, with a V8 array on every M8 strap of its net that it covers.
+foreach net {VDD VSS} {
+  set swire($net) [odb::dbSWire_create [$block findNet $net] ROUTED]
+}
+foreach strap $straps {
+  lassign $strap net x bottom top
+  set left [expr {round(($x - $m9_width / 2) * $units)}]
+  set right [expr {round(($x + $m9_width / 2) * $units)}]
+  set bottom [expr {round($bottom * $units)}]
+  set top [expr {round($top * $units)}]
+  odb::dbSBox_create $swire($net) $m9 $left $bottom $right $top STRIPE
+  foreach span $m8_rows($net) {
+    lassign $span low high
+    if {$low >= $bottom && $high <= $top} {
+      odb::dbSBox_create $swire($net) $via [expr {($left + $right) / 2}] [expr {($low + $high) / 2}] STRIPE
+    }
+  }
+}
 
 # CHECKS
 # A supply that does not reach every cell, macro and partition pin stops the flow.

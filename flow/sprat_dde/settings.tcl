@@ -72,14 +72,16 @@ set east_pins {
 # PDN
 # Spine cells get M1/M2 rails and M5/M6 straps as in the partitions. M7 straps run over
 # the whole die at the partitions' landings (VDD at 2.7 + 10.8k um, VSS at 8.1 + 10.8k
-# um), M8 straps cross them, and M9 is only the bump pads: a 50 um VDD/VSS checkerboard,
-# each bump on a 16 um pad of six 1.6 um M9 straps of its own net.
+# um). M8 and M9 form a mesh of 1.6 um straps over the whole die, M8 at 5.4 um a net and
+# M9 at 2.88 um alternating. Supply comes from a 50 um VDD/VSS checkerboard of bumps, each
+# on a 16 um pad of six M9 straps, which run on as far as the pads of the other net.
 set strap_pitch 5.4
 set m7_width 0.544
 set landing_pitch 10.8
 set landing_offset_vdd 2.7
+set landing_cut_pitch {0.078 0.078}
 set m8_width 1.6
-set m8_pitch 10.8
+set m8_pitch 5.4
 set m8_offset_vdd 2.7
 set bump_pitch 50.0
 set pad_size 16.0
