@@ -135,10 +135,6 @@ set setup_margin 20
 set hold_margin 10
 
 # ROUTING
-# The top's clock tree leaves up to 227 ps of hold to mend at SS, from skew between
-# groups that is balanced at SS and not at FF, and the resizer ran for over ten minutes
-# on it without inserting a buffer. The top is routed without that repair in this pass.
-set route_hold_repair 0
 set route_signal_layers {M2 M7}
 set route_adjustment 0.25
 set route_setup_margin 10
