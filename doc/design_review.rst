@@ -313,6 +313,69 @@ change was reviewed in the same way.
      - Corrected.
      - Verilator lint.
 
+Clock tree of the top, second pass
+----------------------------------
+
+The new tree (the specification, Clock tree) was reviewed against the
+requirements before its first flow run. Each fault was shown with figures
+from the kit's Liberty and the M5 wire model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A BUFx4 ahead of all the free-running registers of a leaf drives a
+       cluster sized for a BUFx8: 20 registers and 111 um of wire give 91 ps
+       of slew at SS and 60 ps at TT.
+     - serious
+     - The free-running registers of a leaf are delayed by a BUFx8.
+     - Clock slew of the tree stage at SS and FF, and sign-off's clocks check.
+   * - Five gates lifted onto one BUFx12f trunk in a round raise its load
+       from 36.5 to 116 fF, its slew to 128 ps at SS, and make every register
+       below it 35 ps later, unmeasured.
+     - serious
+     - One gate a net a round, none onto a net with six loads, and each
+       round timed afresh.
+     - Gate balance report of the tree stage; sign-off's clocks check.
+   * - A group that the rounds cannot bring in goes on to routing without a
+       word.
+     - moderate
+     - A group more than 40 ps from the median register after the last
+       round stops the stage.
+     - The tree stage (``make cts``).
+   * - The SRAMs were hung on the tree before the balance delayed the
+       free-running leaves, which would leave them 58 to 86 ps before their
+       registers.
+     - moderate
+     - At the top the SRAMs are hung after the balance, on the leaves as
+       they then stand.
+     - ``5_cts_sram_leaves.txt``; SS setup into the SRAM pins at sign-off.
+   * - The plan said no delay chain is built, while the balance can put one
+       buffer a round ahead of a group for eight rounds, and the partitions
+       are aligned at SS only (a 48 ps wire share of each branch would leave
+       them about 19 ps late at FF). The branches share no clock path with
+       the top's tree, so each crossing path pays about 41 ps of OCV at SS.
+     - moderate
+     - The plan states the buffers a round and the SS alignment. The FF
+       offset of the partitions is measured in the tree stage's FF report;
+       the OCV on crossing paths stands, and hold repair covers it.
+     - Stage reports of the tree at SS and FF; sign-off's slack and clocks
+       checks.
+   * - A gate lifted off a buffer that the balance had put ahead of it left
+       that buffer with no load.
+     - minor
+     - A buffer left without a load is removed.
+     - Gate balance report; sign-off's netlist checks.
+   * - The plan named a BUFx4 for the partition's early gates, whose setting
+       is a BUFx2.
+     - minor
+     - The plan names the BUFx2.
+     - Reading of the settings.
+
 Found by the testbench work
 ---------------------------
 

@@ -497,16 +497,19 @@ tree is built, and at FF in the stage's reports.
   its inputs need fewer hold buffers.
 - Clock gates are leaves of the tree, and each drives a branch of its own. In
   the partition these groups come in up to 25 ps before the free-running
-  registers, and a group early by more than 10 ps gets a BUFx4 ahead of its
+  registers, and a group early by more than 10 ps gets a BUFx2 ahead of its
   gate.
 - At the top the tree is built without insertion-delay padding. Its gated
   groups then come in up to 190 ps after the free-running registers, from the
   gate and its branch. The groups are brought to the median register, one
   step a round for up to eight rounds: a gate later by more than 25 ps is
-  lifted one level up the tree (30 to 60 ps), and an early group gets a
-  BUFx4 ahead of its gate, or ahead of its registers at each leaf for the
-  free-running group. No chain of delay buffers is built, so the groups track
-  between SS and FF.
+  lifted one level up the tree (30 to 60 ps), one gate a net a round and
+  never onto a net with six loads, and an early group gets a BUFx4 ahead of
+  its gate, or a BUFx8 ahead of its registers at each leaf for the
+  free-running group. A group more than 40 ps from the median after the last
+  round stops the flow. The SRAMs are hung on the tree after this balance.
+  The groups are thus brought together mostly by the tree's own levels
+  rather than by long delay chains, so that they track between SS and FF.
 - A partition's registers come in its view's clock latency after its pin
   (195 ps at SS). The partitions' pins leave the top's tree and each gets a
   branch of BUFx12f from the clock port, one every 60 um, along the west edge
@@ -514,7 +517,8 @@ tree is built, and at FF in the stage's reports.
   buffer count of the longest, the shorter ones running past their pin and
   back, so they match at every corner. The top's tree and the partitions are
   then aligned at SS by BUFx4 at the root of the top's tree or ahead of the
-  partition pins, whichever side is early.
+  partition pins, whichever side is early. The branches share no clock path
+  with the top's tree, so paths between the two pay the full OCV derate.
 
 The figures of each build are in the clock tree run records.
 
