@@ -30,6 +30,11 @@ module dde_chirp_gen (
       checks_armed <= 16'hA5C3;
   end
 
+  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
+  // a random state can pulse the local reset low in its first cycles, before the pin's reset
+  // arrives and while the state upstream is still random.
+  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
+
   // REFILL CONTROL
   typedef enum logic [1:0] {
     IDLE,
@@ -535,9 +540,9 @@ module dde_chirp_gen (
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed == 16'hA5C3) begin
       if (|chirp_valid)
-        full_bank_written: assert (!(|(chirp_valid & bank_full[chirp_bank])));
+        full_bank_written: assert (checks_settled -> !(|(chirp_valid & bank_full[chirp_bank])));
       if (stream_last & (stream_partition != 2'd3))
-        start_values_ready: assert (prepare_ready);
+        start_values_ready: assert (checks_settled -> prepare_ready);
     end
   end
 

@@ -47,6 +47,11 @@ module dde_collector (
       checks_armed <= 16'hA5C3;
   end
 
+  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
+  // a random state can pulse the local reset low in its first cycles, before the pin's reset
+  // arrives and while the state upstream is still random.
+  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
+
   logic [3:0][1:0]       in_valid;
   logic [3:0]            in_any;
   logic [3:0][15:0]      in_data;
@@ -460,9 +465,9 @@ module dde_collector (
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed == 16'hA5C3) begin
       if (slot_active && slot_cycle == 2'd0)
-        assert (!written[written_index]);
+        assert (checks_settled -> !written[written_index]);
       if (ram_request != '0)
-        assert ((ram_request & ~released) == '0);
+        assert (checks_settled -> (ram_request & ~released) == '0);
     end
   end
 

@@ -42,6 +42,11 @@ module dde_dedisperser #(
       checks_armed <= 16'hA5C3;
   end
 
+  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
+  // a random state can pulse the local reset low in its first cycles, before the pin's reset
+  // arrives and while the state upstream is still random.
+  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
+
   logic [8:0]        unit_rst_n;          // collector, collect RAMs 0 to 3, tree RAMs A and B, tree, output
   logic [3:0]        block_ready;
   logic [3:0]        block_user;
@@ -207,7 +212,7 @@ module dde_dedisperser #(
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed == 16'hA5C3)
-      assert (!(TREE_LANES != 8 && TREE_LANES != 16 && TREE_LANES != 32));
+      assert (checks_settled -> !(TREE_LANES != 8 && TREE_LANES != 16 && TREE_LANES != 32));
   end
 
 endmodule

@@ -28,6 +28,11 @@ module dde_frame_ctrl (
       checks_armed <= 16'hA5C3;
   end
 
+  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
+  // a random state can pulse the local reset low in its first cycles, before the pin's reset
+  // arrives and while the state upstream is still random.
+  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
+
   // A started partition shows frame_busy only some cycles later, so the next start
   // also waits until every partition has been seen busy.
   logic [3:0] busy_seen;
@@ -80,7 +85,7 @@ module dde_frame_ctrl (
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed == 16'hA5C3 && run && blocks_ready && frames_in_run == 2'd3)
-      start_not_held_by_bank_zero: assert (&bank_zero_full);
+      start_not_held_by_bank_zero: assert (checks_settled -> &bank_zero_full);
   end
 
 endmodule

@@ -33,6 +33,11 @@ module dde_output #(
       checks_armed <= 16'hA5C3;
   end
 
+  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
+  // a random state can pulse the local reset low in its first cycles, before the pin's reset
+  // arrives and while the state upstream is still random.
+  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
+
   logic                        take;
   logic [DEPTH-1:0]            write_select;     // one-hot
   logic [DEPTH-1:0]            read_select;
@@ -141,8 +146,8 @@ module dde_output #(
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed == 16'hA5C3) begin
-      assert (beat_valid == (load != '0));
-      assert (!(beat_valid && count == 4'(DEPTH) && !take));
+      assert (checks_settled -> beat_valid == (load != '0));
+      assert (checks_settled -> !(beat_valid && count == 4'(DEPTH) && !take));
     end
   end
 

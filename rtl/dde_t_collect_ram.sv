@@ -27,6 +27,11 @@ module dde_t_collect_ram (
       checks_armed <= 16'hA5C3;
   end
 
+  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
+  // a random state can pulse the local reset low in its first cycles, before the pin's reset
+  // arrives and while the state upstream is still random.
+  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
+
   logic         access;
   logic         write;
   logic [7:0]   address;
@@ -81,9 +86,9 @@ module dde_t_collect_ram (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed == 16'hA5C3) begin
-      assert (!(tree_read && collect_request));
-      assert (!(tree_read && !tree_owner));
-      assert (!(collect_request && tree_owner));
+      assert (checks_settled -> !(tree_read && collect_request));
+      assert (checks_settled -> !(tree_read && !tree_owner));
+      assert (checks_settled -> !(collect_request && tree_owner));
     end
   end
 

@@ -45,6 +45,11 @@ module dde_t_lanes #(
       checks_armed <= 16'hA5C3;
   end
 
+  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
+  // a random state can pulse the local reset low in its first cycles, before the pin's reset
+  // arrives and while the state upstream is still random.
+  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
+
   localparam int SLICES     = 32 / TREE_LANES;
   localparam int GROUPS     = TREE_LANES / 4;
   localparam int LANE_BITS  = TREE_LANES == 8 ? 3 : TREE_LANES == 16 ? 4 : 5;
@@ -333,7 +338,7 @@ module dde_t_lanes #(
   // Once pass 6 has released a job's credit early, the output must take every remaining beat without a stall.
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed == 16'hA5C3)
-      assert (!(released && final_pass && head_valid && !beat_room));
+      assert (checks_settled -> !(released && final_pass && head_valid && !beat_room));
   end
 
 endmodule

@@ -30,6 +30,11 @@ module dde_t_operand_fifo #(
       checks_armed <= 16'hA5C3;
   end
 
+  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
+  // a random state can pulse the local reset low in its first cycles, before the pin's reset
+  // arrives and while the state upstream is still random.
+  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
+
   logic [DEPTH-1:0]       valid;
   logic [DEPTH-1:0]       write_select;     // one-hot, advanced as the second word is announced
   logic [DEPTH-1:0]       load_a;
@@ -108,9 +113,9 @@ module dde_t_operand_fifo #(
   // An entry is written only after the lanes have popped it, and the lanes read it at most one cycle later.
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed == 16'hA5C3) begin
-      assert ((load_a & valid) == '0);
-      assert ((load_b & valid) == '0);
-      assert (!(pop && !head_valid));
+      assert (checks_settled -> (load_a & valid) == '0);
+      assert (checks_settled -> (load_b & valid) == '0);
+      assert (checks_settled -> !(pop && !head_valid));
     end
   end
 

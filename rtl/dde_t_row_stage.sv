@@ -30,6 +30,11 @@ module dde_t_row_stage (
       checks_armed <= 16'hA5C3;
   end
 
+  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
+  // a random state can pulse the local reset low in its first cycles, before the pin's reset
+  // arrives and while the state upstream is still random.
+  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
+
   logic [47:0]      byte_load;
   logic [47:0][7:0] fill;
   logic [47:0][7:0] fill_next;
@@ -111,10 +116,10 @@ module dde_t_row_stage (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed == 16'hA5C3) begin
-      assert (!(beat_last && row_valid && !row_clear));
-      assert (beat_any == (beat_valid != 2'b00));
-      assert (!(beat_valid[0] && beat_position[5:0] > 6'd23));
-      assert (!(beat_valid[1] && (beat_position[11:6] < 6'd24 || beat_position[11:6] > 6'd47)));
+      assert (checks_settled -> !(beat_last && row_valid && !row_clear));
+      assert (checks_settled -> beat_any == (beat_valid != 2'b00));
+      assert (checks_settled -> !(beat_valid[0] && beat_position[5:0] > 6'd23));
+      assert (checks_settled -> !(beat_valid[1] && (beat_position[11:6] < 6'd24 || beat_position[11:6] > 6'd47)));
     end
   end
 

@@ -22,6 +22,11 @@ module dde_t_tree_ram (
       checks_armed <= 16'hA5C3;
   end
 
+  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
+  // a random state can pulse the local reset low in its first cycles, before the pin's reset
+  // arrives and while the state upstream is still random.
+  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
+
   logic         access;
   logic         write_access;
   logic [7:0]   address;
@@ -75,7 +80,7 @@ module dde_t_tree_ram (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed == 16'hA5C3)
-      assert (!(read && write));
+      assert (checks_settled -> !(read && write));
   end
 
 endmodule

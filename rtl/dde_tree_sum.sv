@@ -378,10 +378,15 @@ module dde_tree_sum #(
       checks_armed <= 16'hA5C3;
   end
 
+  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
+  // a random state can pulse the local reset low in its first cycles, before the pin's reset
+  // arrives and while the state upstream is still random.
+  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
+
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed == 16'hA5C3) begin
-      assert (outstanding <= 3'(DEPTH));
-      assert (!(tree_read && tree_write && tree_read_ram == tree_write_ram));
+      assert (checks_settled -> outstanding <= 3'(DEPTH));
+      assert (checks_settled -> !(tree_read && tree_write && tree_read_ram == tree_write_ram));
     end
   end
 
