@@ -407,6 +407,74 @@ block and of the next two (whose history reaches back into it) carry
 The same marking follows a core reset: the first two sub-band blocks after it
 read history that was never written, as zero, and carry ``tuser`` = 1.
 
+Size of the top
+---------------
+
+The top's own logic is planned at 38,000 cells. The first estimate was
+17,000, and the flow's synthesis of the RTL at ``TREE_LANES`` = 8 gives
+38,103 cells, 11,213 of them flip-flops and 79 clock gates, without the
+partitions and the RAMs. The sign-off bar of 1.5 times 34,000 cells holds.
+Most of the growth lies in the register arrays listed below and in the logic
+that loads and selects them.
+
+The breakdown by unit comes from a synthesis with the same settings and the
+hierarchy kept, which gives 44,810 cells in all. The flat run merges logic
+across units, so the cell figures below are about 18% high. The flip-flop
+figures match the flat run within 0.4%.
+
+=================================  =====  ==========  =====================================================
+unit                               cells  flip-flops  main content
+=================================  =====  ==========  =====================================================
+collector row stages (4)           9,048  3,100       fill buffer and held row of 48 bytes each, a partition
+collector, rest                    4,360  761         input registers, offset copies, ring word, word select
+tree shifter                       6,027  913         read select of six RAM words, word register, previous
+                                                      word of each operand row, funnel
+tree operand queue                 2,160  1,066       two entries of 65 bytes
+tree lanes and control             2,991  571         operand picks, eight adders, write word, job control
+collect RAM ports (4)              2,228  1,068       request, address and 256-bit read register
+tree RAM ports (2)                 1,116  534         request, address and 256-bit read register
+output stage                       603    254         queue of six beats
+chirp generator                    8,240  938         phase polynomial and its multiplier, sine and cosine
+                                                      tables in logic (1,432 cells), setting copies
+register file                      4,051  1,067       channel and DM settings, staged offsets, counts
+register port                      754    143         synchronizers, hold and read data registers
+partition links (4)                1,716  548         edge registers of every partition port
+input distributor                  1,381  264         input buffer, segment order, counts
+frame control, resets, glue        135    27
+=================================  =====  ==========  =====================================================
+
+The arrays below are kept in flip-flops. Each is read in whole or in slices
+while it is written, often in the same cycle, so none fits the project's
+single-port 256-word RAMs, which also have no write mask.
+
+- Row stages, 3,072 flip-flops. A partition's powers arrive one or two bytes
+  a cycle at the positions their beats give, and the collector reads the
+  whole 48-byte row in the cycle its slot comes. The held row waits for its
+  slot while the next row fills.
+- RAM read registers, 1,536 flip-flops. Every RAM output goes straight to a
+  register, because the macros' 218 ps clock-to-output leaves no time for
+  logic. The collector and the shifter read them from there.
+- Operand queue, 1,040 flip-flops. The shifter writes one aligned word a
+  cycle, and the lanes read the head entry one slice of ``TREE_LANES`` bytes
+  a cycle, so a whole entry is held while the next one is written.
+- Shifter's previous words, 512 flip-flops. Each output word of an operand
+  row takes bytes from the row's previous word and from the new one.
+- Settings, 1,408 flip-flops. ``CHAN_C2``, ``CHAN_C3``, ``DM_CONST`` and
+  the committed and staged offsets (28 words of 32 or 40 bits) are read by
+  the chirp generator for whichever channel and DM block it prepares, and by
+  the port at any time. The generator's copies of each DM block's constant
+  and offsets, and the collector's copies of the offsets, hold a setting for
+  the blocks that use it after a later write.
+- Output queue, 228 flip-flops. The lanes reserve a place two cycles before
+  a beat arrives, so the queue holds the beats already on their way when
+  ``m_axis_tready`` falls.
+
+``TREE_LANES`` stays at 8, the accepted lane count nearest the planned size.
+The plan named 16 and accepts 8 to 32, and throughput holds at 8 (19,444
+cycles a sub-band block, against 22,340). More lanes add adders and wider
+operand picks: in the first synthesis of the top, 16 lanes gave 44,779 cells
+against 41,040 at 8.
+
 Floorplan
 ---------
 
