@@ -429,6 +429,94 @@ partition: squarer carry of row bit 27                 needs a Q component of at
                                                        signals stay below that, so it is not reached
 =====================================================  =====================================================
 
+Assertions from a random start
+------------------------------
+
+Every module with assertions judges them only once a reset has acted. A
+reset writes a 16-bit code into a register that feeds nothing but the
+assertions (``checks_armed``). In the top's modules each assertion also needs
+that code to have stood eight cycles earlier (``checks_settled``, a ``$past``
+of the code written into the assertion). Synthesis ignores both.
+
+The second condition came from the sign-off's gate-level runs. The
+synthesised partition netlist from the second random start stopped every
+run at 3 ns on the row stage's check of beat positions (``g_stage[3]``, a
+beat on lane 1 out of range), while the final netlist and the other starts
+passed. In these runs everything outside the partitions is RTL, started from
+the same random state.
+
+- A top module's local reset comes from the pin through flops that power up
+  at random: the two synchronizer flops, then one register for each unit of
+  the dedisperser. That is three flops at most.
+- Until the pin's reset has passed through them, these flops can pulse a
+  local reset low for a cycle and release it again. With the code alone as
+  the condition, such a pulse armed the checks, and the next cycles were
+  judged on state that no reset had reached. A beat that the collector's
+  input registers took from a partition's output registers is such state,
+  since the partition's reset arrives two cycles after the collector's.
+- The netlist does nothing that the RTL cannot do. The start state decides
+  where a pulse falls, and a different netlist only hands out different
+  random values. The failing draw itself cannot be watched, because every
+  probe added to the build changes the draw. A build of the same run with
+  probes stopped at 2 ns in the same way on the collect RAM's check
+  (``g_collect[1]``), so every top module with the code was exposed, and the
+  change covers all of them.
+
+A power-up pulse falls within the first three cycles, and the minimum
+``rst_n`` of 50 ns holds every local reset low for at least 49 cycles at
+1 GHz. Eight cycles therefore keep the pulse out and still let the checks
+judge from the first cycle after every reset. Verilator's lint warns about a
+``$past`` of more than ten cycles. The term sits inside the assertions
+because any added logic, even logic that synthesis removes, changed the
+mapped netlist. A first version with a 32-cycle shift register of the reset
+level gave 20,267 partition cells against 20,202 and 37,996 top cells
+against 38,103, and was dropped.
+
+The partition's modules keep the code alone. Every random-start run
+simulates the partition as a netlist, so their assertions never see a
+random start, and the partition's unit bench also runs on Icarus, which
+reads neither ``let`` nor ``$past``.
+
+We forced the failing state in short RTL runs of ``+test=regs``, with
+``force`` statements in a scratch build only:
+
+==========================================  ========  =============================================
+forced                                      RTL       result
+==========================================  ========  =============================================
+the dedisperser's unit reset registers low  previous  stops at 3 ns on the beat position check of
+at the first edge and high at the next                ``g_stage[3]``, as in the sign-off run
+two, partition 3 giving a lane 1 beat at
+position 0
+the same                                    current   ``BENCH PASS``
+a lane 1 beat at position 0 in the          current   stops at 10,002 ns on the same check
+collector's input registers of partition
+3, one cycle at 10,001 ns
+the same beat in the first cycle after the  current   stops at 178 ns on the same check
+collector's power-up reset ends (177 ns)
+==========================================  ========  =============================================
+
+Runs on the current RTL:
+
+===========================================  ==================================================
+run                                          result
+===========================================  ==================================================
+Yosys with the flow's synthesis script,      both netlists byte-identical to those that the
+both levels                                  layouts were built from (``cmp``)
+``signoff run`` of the partition,            pass: 80 of 80 runs (ten runs, four starts, two
+``--only gatesim``                           netlists), ``frame_cycles`` 11,027
+``signoff run`` of the top,                  pass: bench, all ten runs (19.2 s in all), and
+``--only bench,gatesim``                     gatesim, 80 of 80 runs, ``frame_cycles`` 11,027
+chirp refill bench                           pass, 8,410 cycles
+Verilator lint with ``-Wall``, the top and   clean (a 16-cycle ``$past`` failed it)
+the dedisperser at 8 and 16 lanes
+Icarus build of the partition's unit bench   builds (it failed while the partition's modules
+                                             carried the new term)
+===========================================  ==================================================
+
+Not run after the change: coverage and mutants at either level, and the
+unit benches of the top and the dedisperser. Mutants are drawn from the RTL
+as Yosys reads it, which the change leaves as it was.
+
 Open timing and model readings
 ------------------------------
 

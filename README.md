@@ -93,16 +93,20 @@ Open (figures in `signoff/pending` and the run records):
 - Partition: clock slew on five registers hung on a trunk net of the register
   tree, scan-enable slew on 13 pins at FF, the chirp RAMs no longer nearest
   the chirp pins after the partition was made flatter, 61.5 ps of register
-  skew against the own check's 60 ps, and gate-level simulation of the
-  synthesised netlist from one random start (an assertion armed before the
-  reset synchronizer has settled).
-- The top's own logic is 2.2 times its planned size, most of it in the
-  collector's staging and the tree's RAM port registers.
+  skew against the own check's 60 ps.
+- The top's own logic is 2.2 times the first estimate (38,103 cells against
+  17,000), most of it in the collector's staging and the tree's RAM port
+  registers. The specification now plans 38,000 cells, with a breakdown by
+  unit, and the sign-off bar of 1.5 times 34,000 holds.
 
 RTL freeze: the RTL is frozen at commit `887e5b9`. Later RTL changes need a
-reason from a report, a review or a failing test. One is known: the
-gate-level simulation above, where an assertion is armed by the random
-power-up state of the reset synchronizer.
+reason from a report, a review or a failing test. One has been made: the
+partition's gate-level simulation from one random start stopped on an
+assertion that a power-up pulse of the reset pipeline had armed, so every
+assertion of the top's modules now also waits until its check code has stood
+for eight cycles. The change lies inside the assertions, and both
+synthesised netlists are unchanged (Sprat-DDE verification, Assertions from
+a random start).
 
 ## Tools
 
