@@ -454,17 +454,16 @@ Size of the top
 ---------------
 
 The top's own logic is planned at 38,000 cells. The first estimate was
-17,000, and the flow's synthesis of the frozen RTL at ``TREE_LANES`` = 8
-gives 38,103 cells, 11,213 of them flip-flops and 79 clock gates, without the
+17,000, and the flow's synthesis of the RTL at ``TREE_LANES`` = 8 gives
+38,103 cells, 11,213 of them flip-flops and 79 clock gates, without the
 partitions and the RAMs. The sign-off bar of 1.5 times 34,000 cells holds.
 Most of the growth lies in the register arrays listed below and in the logic
 that loads and selects them.
 
-The breakdown by unit comes from the same synthesis run with the hierarchy
-kept (``-flatten`` and the final ``flatten`` left out), which gives 44,810
-cells in all. The flat run merges logic across units, so the cell figures
-below are about 18% high. The flip-flop figures match the flat run within
-0.4%.
+The breakdown by unit comes from a synthesis with the same settings and the
+hierarchy kept, which gives 44,810 cells in all. The flat run merges logic
+across units, so the cell figures below are about 18% high. The flip-flop
+figures match the flat run within 0.4%.
 
 =================================  =====  ==========  =====================================================
 unit                               cells  flip-flops  main content
