@@ -108,9 +108,12 @@ four-state:
 four-state-fails:
 	python3 tests/four_state/run.py $(call LEVEL_NETLISTS,1_synth) --top $(NAME) --selftest
 
-# The IR maps are drawn from the level's sign-off run; the pictures are committed.
+# The IR maps are drawn from the level's sign-off run; the pictures are committed. At the
+# top the partition's own drop is added to the top's, and the sum at 1.25 times the virus
+# power must stay within the specification's 3% a rail.
 ir-map:
-	python3 scripts/ir_map.py build/signoff/$(NAME) $(NAME) runs/ir
+	python3 scripts/ir_map.py build/signoff/$(NAME) $(NAME) runs/ir \
+	  $(if $(filter sprat_dde,$(NAME)),--block dde_partition=build/signoff/dde_partition)
 
 ir-map-fails:
 	python3 scripts/ir_map.py --selftest --work build/ir_map_selftest

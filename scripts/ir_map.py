@@ -2,7 +2,9 @@
 """Draws the static IR drop of each supply rail from a sign-off run as a PNG, with a text summary.
 
 Run as python3 scripts/ir_map.py RESULTS NAME OUTDIR, where RESULTS is the folder that
-`signoff run signoff/NAME.toml` wrote, or as python3 scripts/ir_map.py --selftest.
+`signoff run signoff/NAME.toml` wrote, or as python3 scripts/ir_map.py --selftest. With
+--block MASTER=RESULTS for each hardened block, it also adds the levels' drops and fails
+when their sum at 1.25 times the virus power is over 3% of the supply on a rail.
 """
 
 import argparse
@@ -24,6 +26,8 @@ import numpy as np  # noqa: E402
 
 VOLTAGE_HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage"
 MAP_WIDTH = 720
+HIERARCHY_PCT = 3.0                  # both levels together, per rail
+POWER_SCALE = 1.25                   # on the virus power
 BIN_PIXELS = 3
 MARGIN = 20
 
@@ -166,8 +170,8 @@ def read_rail(results, stem):
         raise InputError(f"{voltages}: worst drop {drop[worst] * 1e3:.3f} mV, but {log} reports {worst_logged * 1e3:.3f} mV")
     return {
         "net": net, "kind": kind, "supply": supply, "pins": pins, "drop": drop, "worst": worst,
-        "instance": instances[worst], "layer": layers[worst], "layers": sorted(set(layers)),
-        "sources": sources(text), "script": text,
+        "instance": instances[worst], "instances": instances, "layer": layers[worst], "layers": sorted(set(layers)),
+        "sources": sources(text), "script": text, "script_path": script,
     }
 
 
@@ -198,6 +202,63 @@ def sram_power(rail, results):
         count, total = found.get(master, (0, 0.0))
         found[master] = (count + 1, total + watts)
     return found
+
+
+# HIERARCHY
+
+def block_instances(results, master):
+    """Names of the instances of a hardened block in the top's run."""
+    table = os.path.join(results, "power", "instances.tsv")
+    names = set()
+    for number, line in enumerate(read_text(table).splitlines()[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != 6:
+            raise InputError(f"{table}:{number}: can't parse {line!r}")
+        if fields[1] == master:
+            names.add(fields[0])
+    if not names:
+        raise InputError(f"{table}: no instance of {master}")
+    return names
+
+
+def hierarchy(rails, results, blocks):
+    """Lines of the levels' sum on each rail, and whether a rail is over."""
+    # The command draws a block's current at one node tied to the centres of its supply
+    # pins, where the layout feeds it at every landing. That node is reported, not added.
+    skipped = {}
+    for master, block_results in blocks:
+        for instance in block_instances(results, master):
+            skipped[instance] = master
+    lines = [
+        "",
+        f"levels at {POWER_SCALE:g} times the virus power, against {HIERARCHY_PCT:g}% per rail",
+        f"{'rail':5} {'top mV':>8} {'blocks mV':>9} {'sum mV':>8} {'scaled %':>8} {'limit %':>7} result",
+    ]
+    over = False
+    for rail in rails:
+        names = [instance.replace("\\", "") for instance in rail["instances"]]
+        own = np.array([name not in skipped for name in names])
+        if not own.any():
+            raise InputError(f"{results}/ir: no pin of the top's own cells on {rail['net']}")
+        top = float(rail["drop"][own].max())
+        blocks_drop = 0.0
+        notes = []
+        for master, block_results in blocks:
+            stem = os.path.basename(rail["script_path"])[:-4]
+            block_rail = read_rail(block_results, stem)
+            if block_rail["net"] != rail["net"] or block_rail["kind"] != rail["kind"]:
+                raise InputError(f"{block_results}/ir/{stem}: rail {block_rail['net']}, the top's is {rail['net']}")
+            blocks_drop = max(blocks_drop, float(block_rail["drop"][block_rail["worst"]]))
+            one_node = [rail["drop"][index] for index, name in enumerate(names) if skipped.get(name) == master]
+            notes.append(f"{master} as the command draws it, at one node: up to {max(one_node) * 1e3:.2f} mV, not added")
+        total = top + blocks_drop
+        percent = total * POWER_SCALE / rail["supply"] * 100
+        failed = percent > HIERARCHY_PCT
+        over = over or failed
+        lines.append(f"{rail['net']:5} {top * 1e3:8.3f} {blocks_drop * 1e3:9.3f} {total * 1e3:8.3f} {percent:8.3f} "
+                     f"{HIERARCHY_PCT:7g} {'over' if failed else 'pass'}")
+        lines += [f"{'':5} {note}" for note in notes]
+    return lines, over
 
 
 # PICTURE
@@ -374,7 +435,7 @@ def draw_map(rail, die, units, title, notes):
 
 # SUMMARY
 
-def run(results, name, outdir, config_path):
+def run(results, name, outdir, config_path, blocks=()):
     config = read_config(config_path)
     die, units = read_die(os.path.join(results, "layout", "final.def"))
     scripts = sorted(glob.glob(os.path.join(results, "ir", "*.tcl")))
@@ -397,7 +458,7 @@ def run(results, name, outdir, config_path):
             f"{master} {watts / count * 1e3:.2f} mW, {config['macro_mw'].get(master, 0)} mW of it configured"
             for master, (count, watts) in sorted(srams.items()))
         caption = ("estimate: the SRAM macros have no power model, so each is counted at its kit Liberty power "
-                   f"plus the configured figure, drawn at one pin node ({counted})")
+                   f"plus the configured figure, drawn at one node tied to the centre of each of its supply pins ({counted})")
     else:
         caption = "estimate: the SRAM macros have no power model, so their current is not in the map"
 
@@ -430,16 +491,23 @@ def run(results, name, outdir, config_path):
         write_png(picture, draw_map(rail, die, units, title, notes), palette())
         lines.append(f"{'':5} picture {picture}, {os.path.getsize(picture) / 1024:.0f} kB")
 
+    over = False
+    if blocks:
+        added, over = hierarchy(rails, results, blocks)
+        lines += added
+
     summary = os.path.join(outdir, f"{name}_ir.txt")
     with open(summary, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    return over
 
 
 # SELF-TEST
 
-def write_case(root, name, damage=None):
-    """A small run of two rails; damage names what is broken in it."""
+def write_case(root, name, damage=None, block=None, peak=0.004):
+    """A small run of two rails; damage names what is broken in it, and block an instance
+    of a hardened block, whose one pin node drops 50 mV."""
     for folder in ("ir", "layout", "power", "signoff"):
         os.makedirs(os.path.join(root, folder), exist_ok=True)
     with open(os.path.join(root, "signoff", f"{name}.toml"), "w") as handle:
@@ -450,16 +518,21 @@ def write_case(root, name, damage=None):
     with open(os.path.join(root, "power", "instances.tsv"), "w") as handle:
         handle.write("instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n")
         handle.write("u_ram\tfakeram_256x64\t1e-3\t0\t1e-4\t1.1e-3\n")
+        if block:
+            handle.write(f"u_block\t{block}\t0.0\t0.0\t0.0\t0.0\n")
     generator = np.random.default_rng(7)
     for net, level in (("VDD", 0.63), ("VSS", 0.0)):
         rows = [VOLTAGE_HEADER]
         worst = 0.0
         for index in range(400):
             x, y = generator.uniform(1, 39), generator.uniform(1, 19)
-            drop = 0.004 * np.exp(-((x - 25) ** 2 + (y - 8) ** 2) / 60)
+            drop = peak * np.exp(-((x - 25) ** 2 + (y - 8) ** 2) / 60)
             worst = max(worst, round(drop, 6))
             volts = level - drop if level else drop
             rows.append(f"cell_{index},{net},M1,{x:.4f},{y:.4f},{volts:.6f}")
+        if block:
+            worst = 0.05
+            rows.append(f"u_block,{net},M1,20.0,10.0,{level - worst if level else worst:.6f}")
         if damage == "unparsed" and net == "VDD":
             rows.insert(200, "cell_x,VDD,M1,12.0,not-a-number,0.62")
         text = "\n".join(rows) + "\n"
@@ -488,14 +561,26 @@ def selftest(work):
         ("unparsed", "VDD.voltage.csv:201: can't parse", False),
         ("layout", "no UNITS and rectangular DIEAREA", False),
     ]
+    # The levels' sum: 4 mV at the top and 4 mV in the block pass, 4 mV and 12 mV do not
+    # (20 mV at 1.25 times, 3.2%), and a block without its run fails.
+    cases += [
+        ("levels", "VDD      3.984     3.984    7.968    1.581       3 pass", True),
+        ("levels over", "over 3% on a rail", False),
+        ("levels without the block's run", "missing", False),
+    ]
     failed = 0
     for damage, message, passes in cases:
-        root = tempfile.mkdtemp(prefix=f"ir_{damage or 'good'}_", dir=work)
-        write_case(root, "test", damage)
-        result = subprocess.run(
-            [sys.executable, os.path.abspath(__file__), root, "test", os.path.join(root, "out"),
-             "--config", os.path.join(root, "signoff", "test.toml")],
-            capture_output=True, text=True)
+        root = tempfile.mkdtemp(prefix=f"ir_{(damage or 'good').replace(' ', '_')}_", dir=work)
+        levels = damage is not None and damage.startswith("levels")
+        write_case(root, "test", None if levels else damage, block="blk" if levels else None)
+        command = [sys.executable, os.path.abspath(__file__), root, "test", os.path.join(root, "out"),
+                   "--config", os.path.join(root, "signoff", "test.toml")]
+        if levels:
+            block_root = os.path.join(root, "block")
+            if damage != "levels without the block's run":
+                write_case(block_root, "blk", peak=0.012 if damage == "levels over" else 0.004)
+            command += ["--block", f"blk={block_root}"]
+        result = subprocess.run(command, capture_output=True, text=True)
         output = (result.stdout + result.stderr).strip()
         right = (result.returncode == 0) == passes and message in output
         if passes:
@@ -514,6 +599,8 @@ def main():
     parser.add_argument("name", nargs="?", help="the level, as in signoff/NAME.toml")
     parser.add_argument("outdir", nargs="?", help="folder for the pictures and the summary")
     parser.add_argument("--config", help="sign-off configuration (default signoff/NAME.toml)")
+    parser.add_argument("--block", action="append", default=[], metavar="MASTER=RESULTS",
+                        help="a hardened block and the folder of its own sign-off run")
     parser.add_argument("--selftest", action="store_true", help="run on generated good and broken inputs")
     parser.add_argument("--work", default=os.environ.get("TMPDIR", "/tmp"), help="folder for the self-test's inputs")
     args = parser.parse_args()
@@ -523,10 +610,19 @@ def main():
         return selftest(args.work)
     if not (args.results and args.name and args.outdir):
         parser.error("RESULTS, NAME and OUTDIR are needed")
+    blocks = []
+    for entry in args.block:
+        master, _, folder = entry.partition("=")
+        if not master or not folder:
+            parser.error(f"--block {entry!r}: MASTER=RESULTS expected")
+        blocks.append((master, folder))
     try:
-        run(args.results, args.name, args.outdir, args.config or f"signoff/{args.name}.toml")
+        over = run(args.results, args.name, args.outdir, args.config or f"signoff/{args.name}.toml", blocks)
     except (InputError, OSError, UnicodeDecodeError) as error:
         print(f"ir_map: FAIL {error}", file=sys.stderr)
+        return 1
+    if over:
+        print(f"ir_map: FAIL the levels' drop is over {HIERARCHY_PCT:g}% on a rail", file=sys.stderr)
         return 1
     return 0
 
