@@ -448,3 +448,74 @@ between the levels: 0.9% inside a partition and 1.5% at the top. The SRAMs
 carry no power model, so they are counted at 0.8 mW per 256x32, 1.2 mW per
 256x64 and 4 mW per 256x256 at one access per cycle, and IR figures are
 estimates.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+The top's share is 1.5% of 0.63 V, 9.45 mV per rail at the virus power. The
+first sign-off run of the top put that power at 231.2 mW at SS, so each rail
+carries 367 mA:
+
+- 286.5 mA in the four partitions (45.13 mW each, from the partition's own
+  run),
+- 65.0 mA in the six 256x256 SRAMs (6.83 mW each, the kit's Liberty figure
+  plus the 4 mW above),
+- 15.4 mA in the top's own cells.
+
+The 27 VDD bumps of the checkerboard carry 13.6 mA each on average. The load
+is densest over the partitions (71.6 mA on 16,570 um2, 4.3 uA/um2), where
+each VDD bump feeds one cell of the bump lattice, 5,000 um2, with 21.6 mA. The
+grid is sized for that cell.
+
+=====  ============================  ========  ============  ===============
+layer  use                           width um  pitch a net   ohm/sq a net
+=====  ============================  ========  ============  ===============
+M1/M2  rails of the spine's rows     0.018     row           
+M5     spine straps                  0.12      5.4           
+M6     spine straps, partition pins  0.288     5.4           
+M7     straps over the whole die     0.544     10.8          7.96 (north)
+M8     straps over the whole die     1.6       5.4           1.35 (east)
+M9     pad straps and mesh           1.6       2.88 step     1.47 (north)
+=====  ============================  ========  ============  ===============
+
+The sheet resistance of a net is the layer's 0.401 ohm/sq (the kit's value
+for M7 to M9) times its pitch over its width. Vias are arrays:
+
+- V6, where M7 lands on M6: 7 x 4 cuts at 78 nm (46 nm apart, the deck's
+  minimum is 45 nm), 0.29 ohm.
+- V7, M7 to M8: 7 x 21 cuts at 78 nm, 0.06 ohm.
+- V8, M8 to M9: 14 x 14 cuts of 40 nm at 114 nm (74 nm apart against 57 nm),
+  0.03 ohm.
+
+How the layers are chosen:
+
+- The top routes signals on M2 to M7, so M8 and M9 carry only power. The
+  deck allows M8 and M9 at most 2.0 um wide and wants 1.0 um between wide
+  edges, so M8 uses 1.6 um straps every 2.7 um, VDD and VSS in turn.
+- M7 keeps a third of its tracks for the chip (1.8 um of every 5.4 um), and
+  its straps take another 0.544 um, which leaves 57% of M7 to the top's
+  routing. 0.544 um is the widest M7 in the kit's width table, so M7 only
+  connects M6 to M8, and the north-south spreading is done in M9.
+- M9 is drawn by the grid script, since the pads of the checkerboard
+  alternate nets along every row and column. The six straps of each 16 um
+  pad run on up and down its column to 0.64 um short of the halfway line to
+  the next pad, which is of the other net, so every pad is a 16 x 48.7 um
+  column of its net's M9. Between pad columns, full-height straps alternate
+  nets at the pad's step of 2.88 um: five on each side of each pad column
+  and one on the halfway line, 17 straps every 50 um.
+- The M8 and M9 of one net then form a sheet of 1.41 ohm/sq (the geometric
+  mean of the two layers). Fed from a pad column (equivalent radius 16 um)
+  and drawn evenly over a disc of 5,000 um2 (radius 39.9 um), its drop at
+  the edge is J Rs / 2 (R^2 ln(R/a) - (R^2 - a^2) / 2) = 2.4 mV.
+- A partition has 294 VDD landings, 0.24 mA each. V6, up to 1.26 um of M7 to
+  the next M8 strap of the net and V7 add less than 0.3 mV.
+
+That leaves about 6.7 mV of the share for the spine's own straps below M7 and
+for the SRAMs. On a copy of the routed top with this grid, with each partition
+fed at every landing, the command read 5.8 mV on VDD and 6.2 mV on VSS, the
+worst at a clock buffer between the collect RAMs (run record 12).
+
+The first grid had M8 at 10.8 um a net (2.7 ohm/sq), M9 only on the pads and
+M7 (7.96 ohm/sq) alone across M8. The same formula, fed from a 16 um pad, gives
+18 mV for it, and the command read 13.5 mV with the partitions fed at every
+landing.

@@ -40,7 +40,7 @@ been measured and by which run.
 | coverage, lines and branches | 90% | partition 99.8%, 99.8%; top 99.5%, 99.4% | sign-off runs |
 | mutants caught, all and control | 85%, 70% | partition 93.3%, 95%; top 86.7%, 90% | sign-off runs |
 | partition static IR drop at virus power (estimate: the SRAMs have no power model) | 0.9% | 0.75% VDD, 0.68% VSS, fed at the top's M7 landings | partition sign-off run, `runs/ir/` |
-| top static IR drop at virus power (estimate) | 1.5% | 6.96% VDD, 9.59% VSS (over) | top sign-off run, `runs/ir/` |
+| top static IR drop at virus power (estimate) | 1.5% | 6.96% VDD, 9.59% VSS (over) on the first grid; the new grid on a copy of the routed top: 0.92% VDD, 0.98% VSS with the partitions fed at every landing, 2.67% and 5.00% with each drawn at one node as the command does | top sign-off run, `runs/ir/`; `runs/12_top_ir_causes.rst` |
 | partition register clock skew, own check | 60 ps | 61.5 ps at SS (over) | `scripts/check_clock_tree.py`, partition run 11 |
 | partition DRC, LVS, routing | clean | clean | partition sign-off run |
 | top DRC, LVS, routing | clean | clean (DRC on 252 of 1,260 windows) | top sign-off run |
@@ -58,7 +58,7 @@ databases.
 | register clock tree | `make check-clock-tree` | fails: 61.5 ps skew against 60 ps at SS | fails: it reads the `clk` and `reg_clk` registers as one group, and the `clk` registers alone spread 214 ps (sign-off's figure) |
 | scan shift through every chain | `make scan-shift` | 8 chains pass | 52 chains pass, through the partitions |
 | four-state, control outputs after reset | `make four-state` | pass | pass |
-| IR map per rail (estimate) | `make ir-map` | 0.75% VDD, 0.68% VSS | 6.96% VDD, 9.59% VSS (over) |
+| IR map per rail (estimate); at the top, both levels at 1.25 times the virus power against 3% a rail | `make ir-map` | 0.75% VDD, 0.68% VSS | 6.96% VDD, 9.59% VSS (over); levels 5.40% VDD, 5.73% VSS (fails) |
 | flat timing, both modes, SS and FF | `make flat-timing` | | fails: hold -194.9 ps (as sign-off), and setup -88.2 ps at SS from a partition's last chain flop to `scan_out[0]`, which only flat timing sees |
 | pass latency, chirp refill, clock gates | `make own-checks` | 7 cycles, 8,410 cycles, pass | |
 
@@ -86,8 +86,10 @@ Open (figures in `signoff/pending` and the run records):
   all from its clock tree, whose groups were balanced at SS by delay chains
   that do not track at FF (`runs/09_top_clock_tree.rst`); the scan input
   delay buffers drive long wires without repair; static IR drop of 6.96% and
-  9.59% against 1.5% (estimate), with each partition's current drawn at one
-  node and the spine's grid dropping 15 to 34 mV; its hold ECOs were not run
+  9.59% against 1.5% (estimate) on the first grid, whose M8 and M9 were too
+  thin; the new grid is in the power grid stage but not yet routed, and the
+  command draws each partition's current at one node, which stays a `tool:`
+  row with `make ir-map` in its place (`runs/12_top_ir_causes.rst`); its hold ECOs were not run
   in this pass. Flat timing and the top's own clock tree check fail (see the
   own checks).
 - Partition: clock slew on five registers hung on a trunk net of the register
