@@ -508,7 +508,7 @@ How the layers are chosen:
   and drawn evenly over a disc of 5,000 um2 (radius 39.9 um), its drop at
   the edge is J Rs / 2 (R^2 ln(R/a) - (R^2 - a^2) / 2) = 2.4 mV.
 - A partition has 294 VDD landings, 0.24 mA each. V6, up to 1.26 um of M7 to
-  the next M8 strap of the net and V7 add less than 0.3 mV.
+  the next M8 strap of the net and V7 add about 0.3 mV.
 
 That leaves about 6.7 mV of the share for the spine's own straps below M7 and
 for the SRAMs. On a copy of the routed top with this grid, with each partition
