@@ -427,12 +427,16 @@ if {[info exists scan_input_delay_buffers]} {
 estimate_parasitics -placement
 
 # REPAIR
+set hold_repair_options {}
+if {[info exists hold_buffer_percent]} {
+  set hold_repair_options [list -max_buffer_percent $hold_buffer_percent]
+}
 # The chain inputs are released while repair_design buffers their wires, as in placement.
 unset_case_analysis [get_ports scan_in*]
 repair_design
 set_case_analysis 0 [get_ports scan_in*]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

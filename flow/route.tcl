@@ -15,11 +15,15 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR AFTER GLOBAL ROUTE
+set hold_repair_options {}
+if {[info exists hold_buffer_percent]} {
+  set hold_repair_options [list -max_buffer_percent $hold_buffer_percent]
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 if {![info exists route_hold_repair] || $route_hold_repair} {
-  repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin {*}$hold_repair_options
 }
 detailed_placement
 check_placement -verbose

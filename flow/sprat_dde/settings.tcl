@@ -133,6 +133,9 @@ set gate_balance_rounds 8
 set scan_input_delay_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set setup_margin 20
 set hold_margin 10
+# The scan hops between clock groups need more hold buffers than the resizer's default
+# bound of a fifth of the instances: at 9,351 the tree stage stopped (RSZ-0060).
+set hold_buffer_percent 40
 
 # ROUTING
 set route_signal_layers {M2 M7}
