@@ -35,16 +35,20 @@ set_output_delay {*}$register_clock -max 4000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # SCAN OUTPUTS
-# Chains 0 to 46 and 48 to 51 end on clk flops and chain 47 on reg_clk flops. In
-# function a chain output shows the last flop of its chain, which is read only when the
-# chains are shifted out at 100 MHz, and shift mode times that path against its 4 ns.
-# Function sets only the minimum delay, so that the hold check stays and no setup
-# budget is given.
+# Chains 0 to 46 and 48 to 51 end on clk flops and chain 47 on reg_clk flops. Each
+# chain output keeps the delays of the other outputs of its clock, so that its hold is
+# checked as at every clocked port.
 set core_scan_out {}
 for {set chain 0} {$chain < 52} {incr chain} {
   if {$chain != 47} {
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
   }
 }
+set_output_delay {*}$core_clock -max 500 $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_output_delay {*}$register_clock -max 4000 [get_ports {scan_out[47]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[47]}]
+# A chain output is read only while the chains are shifted out at 100 MHz. Its only
+# driver is the last flop of its chain through buffers, so shift mode times this same
+# path against its 4 ns, and function gives it no setup budget.
+set_false_path -setup -to [get_ports {scan_out[*]}]

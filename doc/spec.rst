@@ -405,10 +405,11 @@ the chain inputs, which reach only scan inputs, are held at 0 as well.
 
 The chain outputs have no setup budget in function. There a chain output
 shows the last flop of its chain, and the chip reads it only while the chains
-are shifted out at 100 MHz, which the 4 ns of shift mode covers. The value
-that a capture leaves in that flop is strobed in the first shift cycle after
-it. Function keeps the minimum delay on every chain output, so that its hold
-is checked as at any other clocked port.
+are shifted out at 100 MHz. Its only driver is that flop through buffers, so
+shift mode times the same path against its 4 ns, and the value that a capture
+leaves in the flop is strobed in the first shift cycle after it. Function
+therefore has a false path for setup to every chain output, and keeps their
+output delays, so that hold is checked as at any other clocked port.
 
 At a partition port the top's register, the spine wires and the repeaters
 take 600 ps of the ``clk`` period and the partition keeps 400 ps. The

@@ -40,7 +40,7 @@ lib = { slow = "$partition_views/dde_partition_SS.lib", typical = "$partition_vi
 # SCAN PORT BUDGETS
 # The scan ports have a budget in shift only, which the limits give for every port. In
 # function the chain inputs are held low by case analysis, and the chain outputs, which
-# are read only in shift, have a minimum delay alone.
+# are read only in shift, have a false path for setup.
 
 # SCAN
 [[inserted]]
