@@ -151,7 +151,7 @@ def main():
             if not bits:
                 ports.add(name)
                 continue
-            high, low = sorted(int(bound) for bound in bits.strip("[]").split(":"))[::-1]
+            low, high = sorted(int(bound) for bound in bits.strip("[]").split(":"))
             ports.update(f"{name}[{index}]" for index in range(low, high + 1))
     port_check = (True, "the partition is timed alone")
     if top and not failures:
