@@ -59,7 +59,8 @@ databases.
 | scan shift through every chain | `make scan-shift` | 8 chains pass | 52 chains pass, through the partitions |
 | four-state, control outputs after reset | `make four-state` | pass | pass |
 | IR map per rail (estimate) | `make ir-map` | 0.75% VDD, 0.68% VSS | 6.96% VDD, 9.59% VSS (over) |
-| flat timing, both modes, SS and FF | `make flat-timing` | | fails: hold -194.9 ps (as sign-off), and setup -88.2 ps at SS from a partition's last chain flop to `scan_out[0]`, which only flat timing sees |
+| flat timing, both modes, SS and FF | `make flat-timing` | | fails: hold -194.9 ps (as sign-off); setup +14.8 ps at SS, since the chain outputs carry no setup budget in function (`runs/12_view_against_flat.rst`) |
+| timing views against the netlist, by port group | `make view-check` | fails: up to 27 ps at SS on the views rebuilt with their wires (`runs/12_view_against_flat.rst`) | not run: the flow writes no top views yet |
 | pass latency, chirp refill, clock gates | `make own-checks` | 7 cycles, 8,410 cycles, pass | |
 
 ## Status
@@ -90,6 +91,12 @@ Open (figures in `signoff/pending` and the run records):
   node and the spine's grid dropping 15 to 34 mV; its hold ECOs were not run
   in this pass. Flat timing and the top's own clock tree check fail (see the
   own checks).
+- Partition views: those behind run 8 of the top were written without wire
+  parasitics, and their clock-to-output was up to 192 ps short. Rebuilt with
+  their wires they still differ from the netlist by up to 27 ps at SS, since
+  the timing model carries no OCV derate in its setup and hold and one table
+  for early and late paths (`runs/12_view_against_flat.rst`). The top's
+  partition clock branches were balanced to the old views' insertion delay.
 - Partition: clock slew on five registers hung on a trunk net of the register
   tree, scan-enable slew on 13 pins at FF, the chirp RAMs no longer nearest
   the chirp pins after the partition was made flatter, 61.5 ps of register
