@@ -210,9 +210,10 @@ runs above:
   as one cell delay, which comes out right, but not its setup and hold
   constraints, so they miss 5% of the partition's input paths and clock
   insertion: 17 to 27 ps at SS, optimistic for setup and hold alike.
-- A view arc has one table, which the top reads for early and late paths
-  alike, so the early clock-to-output is the late one less 5% (+7 to +16 ps
-  at SS, optimistic for hold).
+- A view arc has one table, taken from the late path, which the top derates
+  by 0.95 for early paths. The early clock-to-output therefore misses the
+  spread between the partition's early and late paths (+7 to +16 ps at SS,
+  optimistic for hold).
 - A view's arcs start from a sharp clock edge at its pin, since the views are
   written without a driving cell, and have no clock slew axis. With the
   driving cell of the constraints the clock reaches the partition's first
@@ -220,9 +221,10 @@ runs above:
   driver is 2.9 ps slower into the real clock net than into the view's pin
   (late clock-to-output -3 to -10 ps).
 
-None of these can be mended in the view that ``write_timing_model`` writes.
-Until the top carries a margin for them, flat timing is the measure at the
-partition ports, and the check's miss stands in ``signoff/pending``.
+``write_timing_model`` takes only a scene, a library name and a cell name,
+so none of these is a setting of the view. Until the top carries a margin for
+them, flat timing is the measure at the partition ports, and the check's miss
+stands in ``signoff/pending``.
 
 Top. The top's settings name no constraints for its views yet, so
 ``make views NAME=sprat_dde`` does not run. We wrote SS and FF views of the
@@ -256,6 +258,6 @@ views' insertion of 195.0 ps at SS and 112.2 ps at FF. The rebuilt views give
 249.5 ps and 162.1 ps, so the next clock tree of the top is balanced to those.
 
 Not run: ``make signoff``, a sign-off run of the top on the rebuilt views,
-and the views at TT beyond writing them. The check's time: 61 to 66 s for the
-partition and 68 s for its failing twin (eight sta sessions, four at once),
+and the views at TT beyond writing them. The check's time: 49 to 66 s for the
+partition and 49 to 68 s for its failing twin (eight sta sessions, four at once),
 5 min 40 s for the top.
