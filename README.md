@@ -60,7 +60,7 @@ databases.
 | four-state, control outputs after reset | `make four-state` | pass | pass |
 | IR map per rail (estimate) | `make ir-map` | 0.75% VDD, 0.68% VSS | 6.96% VDD, 9.59% VSS (over) |
 | flat timing, both modes, SS and FF | `make flat-timing` | | fails: hold -194.9 ps (as sign-off); setup +14.8 ps at SS, since the chain outputs carry no setup budget in function (`runs/12_view_against_flat.rst`) |
-| timing views against the netlist, by port group | `make view-check` | fails: up to 27 ps at SS on the views rebuilt with their wires (`runs/12_view_against_flat.rst`) | not run: the flow writes no top views yet |
+| timing views against the netlist, by port group | `make view-check` | fails: up to 27 ps at SS on the views rebuilt with their wires (`runs/12_view_against_flat.rst`) | fails: the flow writes no top views yet; a trial on views from a copy of the views script failed by up to 569 ps, not analysed |
 | pass latency, chirp refill, clock gates | `make own-checks` | 7 cycles, 8,410 cycles, pass | |
 
 ## Status
@@ -79,7 +79,8 @@ Closed:
 - The make-driven flow (`flow/`) from RTL to GDS and views at both levels,
   and `make signoff`, which runs the sign-off command on each level and the
   project's own checks: floorplan, clock tree, scan shift, four-state
-  simulation, IR maps, flat timing, pass latency and chirp refill.
+  simulation, IR maps, flat timing, the timing view check, pass latency and chirp
+  refill.
 
 Open (figures in `signoff/pending` and the run records):
 
