@@ -20,3 +20,4 @@ run,level,stage,synth_cells,placed_cells,utilization,wns_ps,tns_ps,worst_slack_p
 8,sprat_dde,cts,37927,,,0,0,8.4,-171.0,,,,447.552 x 279.720,09_top_clock_tree.rst
 9,sprat_dde,route,37927,,,0,0,32.7,-213.5,0,0,,447.552 x 279.720,10_top_route.rst
 10,sprat_dde,final,38103,,,0,0,14.8,-194.9,0,0,8403,447.552 x 279.720,11_top_signoff.rst
+12,dde_partition,final,20192,23433,0.544,0,0,58.4,5.5,0,0,3094,220.752 x 75.060,15_partition_closure.rst
