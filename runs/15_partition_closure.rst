@@ -37,7 +37,7 @@ setup slack, SS                 +24.1 ps                +58.4 ps
 hold slack, FF                  +3.8 ps                 +5.5 ps
 register clock slew, TT         86.7 ps (5 pins)        59.98 ps
 scan-enable slew, FF            0.335 ns (13 pins)      36.6 ps (flow report)
-register skew, SS (own check)   61.5 ps                 37.1 ps
+register skew, SS               61.5 ps (own check)     41.2 ps (sign-off)
 chirp RAMs nearest chirp_ pins  no                      yes
 gate-level runs                 one start fails         80 of 80 pass
 IR drop, VDD (estimate)         0.75%                   0.747%
