@@ -89,7 +89,7 @@ check-clock-tree: final
 
 # The check must fail on a file that holds no register.
 check-clock-tree-fails:
-	printf 'pin\tkind\tearly_ps\tlate_ps\n' > $(BUILD)/reports/empty.clock.tsv
+	printf 'pin\tkind\tclock\tearly_ps\tlate_ps\n' > $(BUILD)/reports/empty.clock.tsv
 	! python3 scripts/check_clock_tree.py $(BUILD)/reports/empty.clock.tsv
 
 # OWN CHECKS OF A LEVEL

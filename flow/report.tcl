@@ -22,8 +22,14 @@ if {$routed} {
 }
 set ::clock_tree_built 1
 read_constraints constraints/$design.$mode.sdc
+# extract_parasitics fills the database only, so the timer reads the wires back from a
+# SPEF.
 if {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $build/reports/${stage}_${mode}_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }
@@ -44,8 +50,10 @@ report_checks -path_delay min -group_path_count 20 -format end >> $prefix.txt
 # Each register and SRAM clock pin with its early and late arrival of the rising edge,
 # for scripts/check_clock_tree.py.
 set handle [open $prefix.clock.tsv w]
-puts $handle "pin\tkind\tearly_ps\tlate_ps"
+puts $handle "pin\tkind\tclock\tearly_ps\tlate_ps"
 foreach pin [all_registers -clock_pins] {
+  set clocks [get_property [get_pins $pin] clocks]
+  set clock [expr {[llength $clocks] ? [get_full_name [lindex $clocks 0]] : ""}]
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   set kind register
   if {[string match fakeram* $cell]} {
@@ -55,7 +63,7 @@ foreach pin [all_registers -clock_pins] {
   }
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  puts $handle "[get_full_name $pin]\t$kind\t$early\t$late"
+  puts $handle "[get_full_name $pin]\t$kind\t$clock\t$early\t$late"
 }
 close $handle
 

@@ -3,8 +3,8 @@
 flow/report.tcl writes for one stage, mode and corner.
 
 Run as python3 scripts/check_clock_tree.py TSV [TSV ...]. A pin's arrival is the mean of
-its early and late rising arrival. Skew is the spread of the register arrivals, and each
-SRAM is held to the registers' mean. The check fails on a limit, and on a file that has
+its early and late rising arrival. Skew is the spread of the register arrivals of each
+clock, and each SRAM is held to the mean of the clk registers. The check fails on a limit, and on a file that has
 no register or a value that does not parse.
 """
 
@@ -16,9 +16,10 @@ import sys
 
 def arrivals(path):
     found = {"register": {}, "sram": {}, "gate": {}}
+    clocks = {}
     with open(path, newline="") as handle:
         rows = csv.DictReader(handle, delimiter="\t")
-        wanted = {"pin", "kind", "early_ps", "late_ps"}
+        wanted = {"pin", "kind", "clock", "early_ps", "late_ps"}
         if not rows.fieldnames or not wanted <= set(rows.fieldnames):
             raise ValueError(f"{path}: columns {rows.fieldnames}, expected {sorted(wanted)}")
         for row in rows:
@@ -28,9 +29,10 @@ def arrivals(path):
             if not (0.0 <= early <= late < 1e5):
                 raise ValueError(f"{path}: arrival {early} / {late} at {row['pin']} is not a propagated clock")
             found[row["kind"]][row["pin"]] = (early + late) / 2
+            clocks[row["pin"]] = row["clock"]
     if not found["register"]:
         raise ValueError(f"{path}: no register clock pin")
-    return found
+    return found, clocks
 
 
 def main():
@@ -43,21 +45,29 @@ def main():
     failed = False
     for path in args.files:
         try:
-            found = arrivals(path)
+            found, clocks = arrivals(path)
         except (OSError, ValueError, KeyError) as error:
             print(f"FAIL {error}")
             failed = True
             continue
-        registers = found["register"]
-        mean = statistics.fmean(registers.values())
-        early = min(registers, key=registers.get)
-        late = max(registers, key=registers.get)
-        skew = registers[late] - registers[early]
-        print(f"{path}: {len(registers)} registers, insertion mean {mean:.1f} ps, "
-              f"min {registers[early]:.1f} ({early}), max {registers[late]:.1f} ({late}), skew {skew:.1f} ps")
-        if skew > args.max_skew:
-            print(f"FAIL skew {skew:.1f} ps over {args.max_skew:.1f}")
-            failed = True
+        # Each clock's registers are a group of their own, and the SRAMs sit on clk.
+        means = {}
+        for clock in sorted({clocks[pin] for pin in found["register"]}):
+            registers = {pin: time for pin, time in found["register"].items() if clocks[pin] == clock}
+            mean = statistics.fmean(registers.values())
+            means[clock] = mean
+            early = min(registers, key=registers.get)
+            late = max(registers, key=registers.get)
+            skew = registers[late] - registers[early]
+            print(f"{path}: {clock or 'no clock'}: {len(registers)} registers, insertion mean {mean:.1f} ps, "
+                  f"min {registers[early]:.1f} ({early}), max {registers[late]:.1f} ({late}), skew {skew:.1f} ps")
+            if not clock:
+                print("FAIL registers without a clock")
+                failed = True
+            if skew > args.max_skew:
+                print(f"FAIL skew {skew:.1f} ps over {args.max_skew:.1f}")
+                failed = True
+        mean = means.get("clk", statistics.fmean(means.values()))
         for pin, time in sorted(found["sram"].items()):
             offset = time - mean
             verdict = "FAIL" if abs(offset) > args.max_sram_offset else "ok"
