@@ -8,33 +8,33 @@ specification. All times are at the pins; "cycle" means a ``clk`` cycle.
 Top-level ports
 ---------------
 
-====================  ====  =====  =========  ===========================================
-port                  dir   width  clock      use
-====================  ====  =====  =========  ===========================================
-``clk``               in    1                 core clock, 1.0 GHz
-``rst_n``             in    1      async      core reset, active low
-``reg_clk``           in    1                 register port clock, 100 MHz
-``reg_rst_n``         in    1      async      register port reset, active low
-``s_axis_tdata``      in    64     ``clk``    two samples a beat
+====================  ====  =====  ===========  ===========================================
+port                  dir   width  clock        use
+====================  ====  =====  ===========  ===========================================
+``clk``               in    1                   core clock, 1.0 GHz
+``rst_n``             in    1      async        core reset, active low
+``reg_clk``           in    1                   register port clock, 100 MHz
+``reg_rst_n``         in    1      async        register port reset, active low
+``s_axis_tdata``      in    64     ``clk``      two samples a beat
 ``s_axis_tvalid``     in    1      ``clk``
 ``s_axis_tready``     out   1      ``clk``
-``s_axis_tlast``      in    1      ``clk``    last beat of a segment (beat 256)
-``s_axis_tuser``      in    3      ``clk``    coarse channel, read on the first beat
-``m_axis_tdata``      out   64     ``clk``    four 16-bit sums a beat
+``s_axis_tlast``      in    1      ``clk``      last beat of a segment (beat 256)
+``s_axis_tuser``      in    3      ``clk``      coarse channel, read on the first beat
+``m_axis_tdata``      out   64     ``clk``      four 16-bit sums a beat
 ``m_axis_tvalid``     out   1      ``clk``
 ``m_axis_tready``     in    1      ``clk``
-``m_axis_tlast``      out   1      ``clk``    last beat of an output block
-``m_axis_tuser``      out   1      ``clk``    output block includes zero-filled samples
+``m_axis_tlast``      out   1      ``clk``      last beat of an output block
+``m_axis_tuser``      out   1      ``clk``      output block includes zero-filled samples
 ``reg_req``           in    1      ``reg_clk``
-``reg_write``         in    1      ``reg_clk`` 1 for a write
-``reg_addr``          in    16     ``reg_clk`` byte address, bits 1:0 ignored
+``reg_write``         in    1      ``reg_clk``  1 for a write
+``reg_addr``          in    16     ``reg_clk``  byte address, bits 1:0 ignored
 ``reg_wdata``         in    32     ``reg_clk``
 ``reg_ack``           out   1      ``reg_clk``
-``reg_rdata``         out   32     ``reg_clk`` valid while ``reg_ack`` is 1 after a read
-``scan_en``           in    1                 1 in ``shift``
-``scan_in``           in    52                chain inputs
-``scan_out``          out   52                chain outputs
-====================  ====  =====  =========  ===========================================
+``reg_rdata``         out   32     ``reg_clk``  valid while ``reg_ack`` is 1 after a read
+``scan_en``           in    1                   1 in ``shift``
+``scan_in``           in    52                  chain inputs
+``scan_out``          out   52                  chain outputs
+====================  ====  =====  ===========  ===========================================
 
 Scan chains 8p to 8p + 7 belong to partition ``p``, chains 32 to 46 and 48
 to 51 (19 chains) to the top's ``clk`` domain and chain 47 to its ``reg_clk``

@@ -186,14 +186,14 @@ The coefficient ``H[f]`` is ``(cos, sin)`` of ``2*pi*p/1024``, taken from a
 quarter-wave table ``S[x] = round_half_away(32767 * sin(2*pi*x/1024))`` for
 ``x`` = 0 to 256. With ``q = p[9:8]`` and ``x = p[7:0]``:
 
-======  ==============  ==============
-``q``   real            imaginary
-======  ==============  ==============
-0       ``S[256 - x]``  ``S[x]``
-1       ``-S[x]``       ``S[256 - x]``
-2       ``-S[256 - x]`` ``-S[x]``
-3       ``S[x]``        ``-S[256 - x]``
-======  ==============  ==============
+======  ================  ================
+``q``   real              imaginary
+======  ================  ================
+0       ``S[256 - x]``    ``S[x]``
+1       ``-S[x]``         ``S[256 - x]``
+2       ``-S[256 - x]``   ``-S[x]``
+3       ``S[x]``          ``-S[256 - x]``
+======  ================  ================
 
 The generator sends each chirp in the order ``v`` = -256 to 255, so that
 ``phi`` can be advanced by forward differences (``phi``, first, second and
@@ -283,15 +283,15 @@ Frame schedule and budget
 A frame is the sequence below; each pass waits until the last write of the
 one before it has landed, because the banks are single-port.
 
-======================================================  ========
-step                                                    cycles
-======================================================  ========
-load pass (one overlap word, two samples, per cycle)    256
-forward transform, 9 passes of 256 butterflies          2,304
-4 DM blocks: chirp pass of 512, 6 inverse passes of 256 8,192
-38 pass changes, each draining at most 11 cycles        418
-total, against 11,500                                   11,170
-======================================================  ========
+========================================================  ========
+step                                                      cycles
+========================================================  ========
+load pass (one overlap word, two samples, per cycle)      256
+forward transform, 9 passes of 256 butterflies            2,304
+4 DM blocks: chirp pass of 512, 6 inverse passes of 256   8,192
+38 pass changes, each draining at most 11 cycles          418
+total, against 11,500                                     11,170
+========================================================  ========
 
 The pass latency (read address to write, SRAM read included) is at most 11
 cycles, and every cycle of it is paid 38 times. The 11,500-cycle frame is set
