@@ -376,6 +376,73 @@ from the kit's Liberty and the M5 wire model.
      - The plan names the BUFx2.
      - Reading of the settings.
 
+Top power grid
+--------------
+
+The top's new grid (the specification, Top power grid) was reviewed against
+the requirements after it had been built into the power grid stage and before
+a sign-off run on it. The reviewer's figures come from the kit's technology
+LEF, its rule deck on small test cells and a resistor model of M7 to M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The derivation works at the virus power (367 mA a rail), not at 1.25
+       times it.
+     - none
+     - No change: the top's share of 1.5% is defined at the virus power, as
+       3% at 1.25 times is 2.4% at the virus power, and drop is linear in the
+       current. The plan says so.
+     - Sign-off ``ir`` of the top, and ``make ir-map``, which scales the sum of
+       both levels by 1.25 against 3%.
+   * - The mesh term takes the whole 48.7 um pad column at bump voltage; with
+       only the 16 um pad as the source the term is 4.9 mV, not 2.4 mV.
+     - serious
+     - The estimate in the plan is marked optimistic; the figure that counts
+       is the sign-off run's, whose sources are the pads' straps only.
+     - Sign-off ``ir`` of the top on the new grid.
+   * - The die corners lie 69 um from the nearest bump of one net, over
+       partitions at full density. A resistor model gives 11.6 mV on VDD at
+       the north-east corner and 9.7 mV on VSS at the south-west corner at
+       1.25 times the power, at the partition landings, which the top's worst
+       cell does not show.
+     - serious
+     - Open. The bump map's phase is a given of the package; the drop at the
+       landings must be added to the partition's own drop, which the
+       command's one-node model of a partition cannot show.
+     - Open item in ``signoff/pending`` (``sprat_dde:ir:*``); a check of the
+       landing voltages is not yet written.
+   * - The V6 arrays at the landings break the deck's rule V6.M7.AUX.2, and
+       every V7 breaks V7.M8.AUX.2, even the kit's own via.
+     - minor
+     - No change: the first grid's top already had 12,343 and 144,248 such
+       markers, and sign-off counts both rules among those that stock
+       blocks break too.
+     - Sign-off ``drc`` of the top.
+   * - The bump lattice's phase and polarity follow from the die size; an
+       engine abutted one die width east would see the other net's bumps
+       over its pads.
+     - moderate
+     - The integration notes give the lattice (first VDD pad and pitch) as a
+       placement constraint on the chip.
+     - Integration notes.
+   * - The plan says the straps leave 57% of M7 to the top; with the strap
+       spacing counted it is 53%.
+     - minor
+     - Corrected.
+     - Reading of the plan.
+   * - Three of the partition's grid settings (the landing pitch and
+       offsets) are read by no stage.
+     - minor
+     - Left: removing them rebuilds the partition; they document where the
+       top's M7 straps cross.
+     - None.
+
 Found by the testbench work
 ---------------------------
 

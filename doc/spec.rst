@@ -647,8 +647,8 @@ How the layers are chosen:
   deck allows M8 and M9 at most 2.0 um wide and wants 1.0 um between wide
   edges, so M8 uses 1.6 um straps every 2.7 um, VDD and VSS in turn.
 - M7 keeps a third of its tracks for the chip (1.8 um of every 5.4 um), and
-  its straps take another 0.544 um, which leaves 57% of M7 to the top's
-  routing. 0.544 um is the widest M7 in the kit's width table, so M7 only
+  its straps take another 0.544 um, or 11 tracks with their spacing, which
+  leaves 53% of M7 to the top's routing. 0.544 um is the widest M7 in the kit's width table, so M7 only
   connects M6 to M8, and the north-south spreading is done in M9.
 - M9 is drawn by the grid script, since the pads of the checkerboard
   alternate nets along every row and column. The six straps of each 16 um
@@ -660,7 +660,12 @@ How the layers are chosen:
 - The M8 and M9 of one net then form a sheet of 1.41 ohm/sq (the geometric
   mean of the two layers). Fed from a pad column (equivalent radius 16 um)
   and drawn evenly over a disc of 5,000 um2 (radius 39.9 um), its drop at
-  the edge is J Rs / 2 (R^2 ln(R/a) - (R^2 - a^2) / 2) = 2.4 mV.
+  the edge is J Rs / 2 (R^2 ln(R/a) - (R^2 - a^2) / 2) = 2.4 mV. This is
+  optimistic: only the 16 um pad touches the bump, and from the pad alone
+  (equivalent radius 9 um) the same formula gives 4.9 mV. The die corners
+  lie 69 um from the nearest bump of one net, over partitions, and the
+  design review's model of M7 to M9 puts up to 9.3 mV there at the virus
+  power (11.6 mV at 1.25 times), at the partition landings.
 - A partition has 294 VDD landings, 0.24 mA each. V6, up to 1.26 um of M7 to
   the next M8 strap of the net and V7 add about 0.3 mV.
 
