@@ -73,15 +73,25 @@ odd, 27 of each. Each bump lands on a 16 um square pad of six M9 straps, 1.6
 um wide, of its own net. The M9 straps are the supply pins of the abstract,
 together with the M8 straps below them.
 
+The lattice is drawn from the block's own outline, with the first VDD bump at
+(23.776, 14.86) um. On the chip every engine must therefore sit where the
+package's lattice has that phase and polarity: a copy moved by a whole number
+of 100 um steps in x and y, or by (50, 50) um, sees the same map, while a copy
+abutted one die width (447.552 um) east would see the other net's bumps over
+its pads.
+
 Grid
 ~~~~
 
 ============  ==========================================================
 layer         use
 ============  ==========================================================
-M9            bump pads only, six 1.6 um straps a pad
-M8            1.6 um straps, west to east, VDD at y = 2.7 + 10.8k um and
-              VSS at y = 8.1 + 10.8k um
+M9            1.6 um straps over the whole die: each pad's six straps run
+              on up and down its column to 0.64 um short of the halfway
+              line to the next pad, and between pad columns full-height
+              straps alternate nets every 2.88 um
+M8            1.6 um straps, west to east, every 5.4 um a net, VDD and VSS
+              in turn
 M7            0.544 um straps, north to south, VDD at x = 2.7 + 10.8k um
               and VSS at x = 8.1 + 10.8k um, between the reserved strips
 M5, M6        the spine's straps every 5.4 um, as in the partitions
@@ -116,10 +126,15 @@ their drops add. The top's share is counted from the bump pads, each fed at
 the centre of every M9 strap under it, so the drop in the package, the bumps
 and the chip's own grid is not included and must be budgeted by the chip. The
 SRAMs have no power model, so their power is the specification's figure and
-every IR figure is an estimate. The top's drop is over its share and is an
-open item: each partition's current enters the top's grid at one node, and the
-spine's grid drops 15 to 34 mV between M7 landings. The next top grid will
-change these figures.
+every IR figure is an estimate. The figures in the table are those of the
+first grid, whose M8 and M9 were too thin; the grid above replaced it, and its
+figures are in the README and the top's IR run record. The sign-off command
+draws each partition's current at one node of its supply pins, where the
+layout feeds it at every M7 landing, so the top's figure from the command
+overstates the drop; ``make ir-map`` adds the partition's own drop to the
+top's instead. The drop in the top's grid at the landings over the partitions
+near the die corners, which lie 69 um from the nearest bump of one net, is
+not yet checked.
 
 At 231.2 mW and 0.63 V the block draws about 370 mA, some 14 mA a bump on
 average. We have not checked current density, since the kit's technology LEF
