@@ -40,8 +40,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # A sink cluster of one register gets no leaf buffer from the tree builder, so a register
 # placed apart from the others (chirp_op[2], in the pin channel between two SRAMs) hung
 # on a trunk net 75 um from its buffer. Each register on a net that also drives the tree
-# gets a leaf buffer of its own beside it. Clock gates are sinks of a leaf like the
-# registers.
+# gets a leaf buffer of its own beside it. A clock gate is neither: the tree builder hangs
+# gates on trunk nets of its own on purpose.
 proc drives_tree {iterm} {
   set inst [$iterm getInst]
   if {![string match {BUF*} [[$inst getMaster] getName]]} {
@@ -68,7 +68,8 @@ foreach net [$block getNets] {
     }
     if {[drives_tree $iterm]} {
       incr branches
-    } elseif {[[[$iterm getInst] getMaster] getType] eq "CORE" && [[$iterm getMTerm] getName] eq "CLK"} {
+    } elseif {[[[$iterm getInst] getMaster] getType] eq "CORE" && [[$iterm getMTerm] getName] eq "CLK" &&
+              ![string match {ICG*} [[[$iterm getInst] getMaster] getName]]} {
       lappend registers $iterm
     }
   }
