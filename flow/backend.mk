@@ -49,18 +49,20 @@ eco: route
 	  -- $(OPENROAD) flow/eco.tcl
 
 # The few hold misses that the fresh routing leaves get delay buffers, routed incrementally.
-eco-hold: eco
+# The top takes its hold buffers straight on its first routing, which is routed again
+# once.
+ECO_HOLD_FROM := $(if $(filter sprat_dde,$(NAME)),route,eco)
+
+eco-hold: $(ECO_HOLD_FROM)
 	$(STAGE) --stamp $(BUILD)/6_eco_hold.stamp --log $(BUILD)/logs/6_eco_hold.log $(CHECKED) \
-	  --inputs $(LEVEL_INPUTS) $(BUILD)/6_eco.odb flow/corners.tcl flow/eco_hold.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(ROUTING_SETTINGS) $(SDC) \
+	  --inputs $(LEVEL_INPUTS) $(BUILD)/6_$(ECO_HOLD_FROM).odb flow/corners.tcl flow/eco_hold.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(ROUTING_SETTINGS) $(SDC) \
 	  --outputs $(BUILD)/6_eco_hold.odb \
 	  -- $(OPENROAD) flow/eco_hold.tcl
 
 # The GDS is streamed from the final database's DEF. fakeram has no layout in the kit,
 # so its cells stay empty and are read as black boxes.
-# The top goes to GDS from its first routing, whose repairs ran on global-route
-# parasitics: each further routing of the whole top costs about as much again, so its
-# hold ECOs are left for the next pass.
-LAST_ROUTING := $(if $(filter sprat_dde,$(NAME)),route,eco_hold)
+# Both levels go to GDS from their hold ECO.
+LAST_ROUTING := eco_hold
 
 final: $(subst _,-,$(LAST_ROUTING))
 	FLOW_LAST_ROUTING=6_$(LAST_ROUTING) $(STAGE) --stamp $(BUILD)/6_final.stamp --log $(BUILD)/logs/6_final.log $(CHECKED) \

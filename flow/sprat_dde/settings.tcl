@@ -145,6 +145,10 @@ set route_hold_margin 8
 set eco_setup_margin 10
 set eco_hold_margin 10
 set eco_delay_buffer BUFx2_ASAP7_75t_L
+# The hold ECO works on the first routing, in both modes, with the extracted wires read
+# back: after routing, hold at FF was -37.7 ps in function.
+set eco_hold_from 6_route
+set eco_hold_modes {func shift}
 
 # FINAL
 set hold_vt_swaps {}
