@@ -69,10 +69,38 @@ ones one::
 Every branch now has the length and buffer count of the longest, the shorter
 ones running past their pin and back, and each partition needs one BUFx4.
 
-What is not known yet
----------------------
+The tree in the flow (top run 11)
+--------------------------------
 
-These are SS figures from placement. The FF arrivals, and whether the leaf
-buffers of the free-running registers (up to six in a row at some leaves)
-track the gated branches at FF, are measured in the flow's own tree stage
-(stage reports at SS and FF) of the next top run.
+Top run 11 built the tree in the flow, on the partition views of partition
+run 12 (clock latency 246.9 ps at SS, read with their wires), after the
+review's fixes. The balance ended within -13 to +9 ps of the median, the
+partitions needed no delay buffers (their registers at 602 to 611 ps against
+the top's 612 ps), and the tree stage's reports read, before routing:
+
+===============================  ===================  ===================
+figure                           SS                   FF
+===============================  ===================  ===================
+clk registers, 1st percentile    555 ps               324 ps
+clk registers, median            612 ps               365 ps
+clk registers, 99th percentile   649 ps               404 ps
+worst hold, func (estimate)      -12.2 ps             -42.6 ps
+worst setup, func (estimate)     +17.3 ps
+===============================  ===================  ===================
+
+Against the old tree (970 ps median at SS, hold -171 ps at SS and -113 ps at
+FF after its tree stage) the tree is 360 ps shorter and the groups track: the
+spread from the 1st to the 99th percentile is 94 ps at SS and 80 ps at FF.
+
+The tree stage's hold repair first stopped at the resizer's default bound
+(``RSZ-0060 Max buffer count reached`` after 9,351 buffers, 8,722 endpoints
+from -86 ps, most of them scan hops between groups), and with a bound of 40%
+it inserted 12,422 and left -42 ps. The free-running registers sit behind up
+to six BUFx8 at their leaves, so a register pair across groups can still be
+130 ps apart (a free-running leaf at 660 ps against a gated one at 527 ps on
+the same trunk, in a trial). The scan chains, stitched by location before the
+tree, cross those groups at every few hops.
+
+Routing (the routing stage's hold repair on, for the first time at the top)
+then left hold at -0.6 ps at SS and -37.7 ps at FF in function, on 0
+overflow and 0 router violations, and the hold ECO followed.
