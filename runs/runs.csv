@@ -21,3 +21,5 @@ run,level,stage,synth_cells,placed_cells,utilization,wns_ps,tns_ps,worst_slack_p
 9,sprat_dde,route,37927,,,0,0,32.7,-213.5,0,0,,447.552 x 279.720,10_top_route.rst
 10,sprat_dde,final,38103,,,0,0,14.8,-194.9,0,0,8403,447.552 x 279.720,11_top_signoff.rst
 12,dde_partition,final,20192,23433,0.544,0,0,58.4,5.5,0,0,3094,220.752 x 75.060,15_partition_closure.rst
+11,sprat_dde,cts,38103,,,0,0,17.3,-42.6,,,,447.552 x 279.720,13_top_clock_balance.rst
+11,sprat_dde,route,38103,,,0,0,18.7,-37.7,0,0,,447.552 x 279.720,13_top_clock_balance.rst

@@ -11,12 +11,11 @@ of a hardened partition (`dde_partition`) and 46 SRAM macros.
 
 ![routed top level](runs/sprat_dde_routed.png)
 
-The design is **not signed off**. Both levels have been through a first full
-pass: the partition from RTL to GDS with a full `signoff run` (`SIGNOFF FAIL`,
-23 checks pass, the failures listed in `signoff/pending`), and the top through
-placement, clock tree, routing and GDS with a full `signoff run` (`SIGNOFF FAIL`,
-22 checks pass, the failures listed in `signoff/pending`). The table says what has
-been measured and by which run.
+The partition is **signed off**: partition run 12 gave `SIGNOFF PASS` (28
+checks) on its routed database, GDS and views. The top is **not signed off**:
+its items still open stand in `signoff/pending`, with their figures and
+causes, and in the status below. The table says what has been measured and by
+which run.
 
 ## Targets and results
 
