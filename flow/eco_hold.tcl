@@ -37,6 +37,13 @@ foreach mode $modes {
   report_worst_slack -min
   report_tns -min
   set tag [expr {$named ? "${mode}_" : ""}]
+
+  # Slew and load are mended first on the extracted wires where eco_repair_design is
+  # set (the top), since the routing stage repaired them on global-route estimates.
+  if {[info exists eco_repair_design] && $eco_repair_design && $mode eq [lindex $modes 0]} {
+    repair_design
+    report_check_types -max_slew -max_capacitance -violators
+  }
   for {set round 1} {$round <= 4} {incr round} {
     utl::redirectStringBegin
     report_checks -path_delay min -slack_max $eco_hold_margin -group_path_count 5000 -endpoint_path_count 1 -format end

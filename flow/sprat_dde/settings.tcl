@@ -149,6 +149,9 @@ set eco_delay_buffer BUFx2_ASAP7_75t_L
 # back: after routing, hold at FF was -37.7 ps in function.
 set eco_hold_from 6_route
 set eco_hold_modes {func shift}
+# Sign-off read 0.376 ns of slew against 0.32 ns at SS on 65 pins of the routed top,
+# on long data wires that the routing stage had repaired on estimates.
+set eco_repair_design 1
 
 # FINAL
 set hold_vt_swaps {}
