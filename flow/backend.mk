@@ -152,11 +152,11 @@ VIEW_INPUTS = --level $(NAME) --netlist $(SIGNED_LEVEL)/layout/final.v \
   $(if $(filter sprat_dde,$(NAME)),--partition-netlist $(SIGNED_PARTITION)/layout/final.v \
     $(foreach corner,SS FF,--partition-spef $(corner)=$(SIGNED_PARTITION)/parasitics/$(corner).spef))
 
-view-check: kit
+view-check: kit views
 	python3 scripts/view_check.py --out build/view_check/$(NAME) --jobs 4 $(VIEW_INPUTS) \
 	  $(foreach corner,SS FF,--view $(corner)=$(VIEWS)/$(NAME)_$(corner).lib)
 
-view-check-fails: kit
+view-check-fails: kit views
 	! python3 scripts/view_check.py --out build/view_check_fails/$(NAME) --jobs 4 $(VIEW_INPUTS) \
 	  --view SS=$(VIEWS)/$(NAME)_FF.lib --view FF=$(VIEWS)/$(NAME)_SS.lib > /dev/null
 	grep -q ' OVER$$' build/view_check_fails/$(NAME)/view_check.txt
