@@ -4,7 +4,8 @@ flow/report.tcl writes for one stage, mode and corner.
 
 Run as python3 scripts/check_clock_tree.py TSV [TSV ...]. A pin's arrival is the mean of
 its early and late rising arrival. Skew is the spread of the register arrivals of each
-clock, and each SRAM is held to the mean of the clk registers. The check fails on a limit, and on a file that has
+clock, and each SRAM is held to the mean of the clk registers. A hardened block's clock
+pin is listed apart, since its registers lie behind its own tree. The check fails on a limit, and on a file that has
 no register or a value that does not parse.
 """
 
@@ -15,7 +16,7 @@ import sys
 
 
 def arrivals(path):
-    found = {"register": {}, "sram": {}, "gate": {}}
+    found = {"register": {}, "sram": {}, "gate": {}, "block": {}}
     clocks = {}
     with open(path, newline="") as handle:
         rows = csv.DictReader(handle, delimiter="\t")

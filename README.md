@@ -19,30 +19,36 @@ which run.
 
 ## Targets and results
 
-| target (specification) | limit | measured | run |
+| target (specification) | limit | partition (run 12) | top (run 11) |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition +24.1 ps (sign-off); top +14.8 ps (sign-off) | partition run 11, `runs/08_partition_signoff.rst`; top run 8, `runs/11_top_signoff.rst` |
-| hold, every mode and corner | slack >= 0 | partition +3.8 ps (sign-off); top -194.9 ps at SS, -135.3 ps at FF (open, from the clock tree) | same |
-| frame length, steady state | 11,500 cycles | 11,027 cycles | sign-off bench of the partition, `+test=workload` |
-| butterfly pass latency, SRAM read included | 11 cycles | 7 cycles | `tests/pass_latency/run.sh` |
-| chirp refill of all four partitions (8,192 coefficients) | one frame, 11,500 cycles | 8,410 cycles | `tests/chirp_refill/run.sh` |
-| partition utilization (cells and macros over the core) | 52% | 52.3% | partition run 10, `scripts/check_floorplan.py` |
-| channel between west and east partitions | 12 um | 6.05 um | top run 7, `scripts/check_floorplan.py` |
-| SLVT share of cells | 25% | 0% at both levels | partition run 10, top run 7 |
-| free M7 tracks over the whole die | one third | 33.2% | top run 7, `scripts/check_floorplan.py` |
-| scan chains | 700 flops | partition 8 of 305 or 306; top 19 `clk` chains of 585 or 586 and one `reg_clk` chain of 89 | partition run 10, top run 7 |
-| scan shift through every chain | every bit | partition: 8 chains pass; top: 52 chains through the top and its four partitions pass | `tests/scan_shift/run.py` |
-| no control output unknown after reset (four-state) | none | none at either level | `tests/four_state/run.py` on the synthesised netlists |
-| partition cells (estimate) | 24,000 | 20,192 synthesized | partition run 10 |
-| top's own cells (estimate, sign-off bar 1.5 x 34,000) | 17,000 | 37,927 synthesized at `TREE_LANES` = 8 | top run 7, `runs/02_top_synthesis.rst` |
-| bench run time, all ten runs | 40 s | 25.0 s (partition), 22.4 s (top) | sign-off runs (`rtl_simulation_s`) |
-| coverage, lines and branches | 90% | partition 99.8%, 99.8%; top 99.5%, 99.4% | sign-off runs |
-| mutants caught, all and control | 85%, 70% | partition 93.3%, 95%; top 86.7%, 90% | sign-off runs |
-| partition static IR drop at virus power (estimate: the SRAMs have no power model) | 0.9% | 0.75% VDD, 0.68% VSS, fed at the top's M7 landings | partition sign-off run, `runs/ir/` |
-| top static IR drop at virus power (estimate) | 1.5% | 6.96% VDD, 9.59% VSS (over) on the first grid; the new grid on a copy of the routed top: 0.92% VDD, 0.98% VSS with the partitions fed at every landing, 2.67% and 5.00% with each drawn at one node as the command does | top sign-off run, `runs/ir/`; `runs/12_top_ir_causes.rst` |
-| partition register clock skew, own check | 60 ps | 61.5 ps at SS (over) | `scripts/check_clock_tree.py`, partition run 11 |
-| partition DRC, LVS, routing | clean | clean | partition sign-off run |
-| top DRC, LVS, routing | clean | clean (DRC on 252 of 1,260 windows) | top sign-off run |
+| sign-off verdict | `SIGNOFF PASS` | PASS, 28 checks | not signed off (open items below) |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack >= 0 | +58.4 ps | @TOP_SETUP@ |
+| hold, every mode and corner | slack >= 0 | +5.5 ps (FF) | @TOP_HOLD@ |
+| register clock slew at TT | 60 ps | 59.98 ps | @TOP_SLEW@ |
+| port registers against the mean clock arrival | 50 ps | 25.8 ps | @TOP_PORT@ |
+| slew, capacitance and fanout | Liberty and SDC | pass | @TOP_ELEC@ |
+| frame length, steady state | 11,500 cycles | 11,027 cycles | 11,027 cycles |
+| butterfly pass latency, SRAM read included | 11 cycles | 7 cycles (`tests/pass_latency`) | |
+| chirp refill of all four partitions (8,192 coefficients) | 11,500 cycles | | 8,410 cycles (`tests/chirp_refill`) |
+| partition utilization (cells and macros over the core) | 52% | 54.4% placed (52% planned) | |
+| outline (die area) | 16,600 and 125,200 um2 | 16,570 um2 | 125,190 um2 |
+| channel between west and east partitions | 12 um | | 6.05 um |
+| SLVT share of cells | 25% | 0% | 0% |
+| free M7 tracks over the whole die | one third | | 33.2% |
+| scan chains | 700 flops | 8 of 305 or 306 | 19 `clk` chains of 585 or 586, one `reg_clk` chain of 89 |
+| static IR drop at virus power, per rail (estimate) | 0.9% and 1.5% | 0.75% VDD, 0.68% VSS | @TOP_IR@ |
+| both levels at 1.25 times virus power (estimate) | 3% a rail | | @TOP_IR_SUM@ |
+| cells (estimate; top bar 1.5 x 34,000) | 24,000 and 38,000 | 20,192 synthesized | 38,103 synthesized |
+| bench run time, all runs | 40 s | 19.6 s | @TOP_BENCH@ |
+| coverage, lines and branches | 90% | 99.8%, 99.8% | @TOP_COV@ |
+| mutants caught, all and control | 85%, 70% | 93.3%, 95% | @TOP_MUT@ |
+| DRC, LVS, routing | clean | clean | @TOP_DRC@ |
+
+Run records: partition run 12 in `runs/15_partition_closure.rst`, top run 11 in
+`runs/13_top_clock_balance.rst` and `runs/16_top_closure.rst`, the IR causes in
+`runs/12_top_ir_causes.rst` and the timing views in
+`runs/14_view_against_flat.rst`. IR figures are estimates, since the SRAMs
+have no power model.
 
 ## Own checks
 
@@ -66,47 +72,40 @@ databases.
 
 Closed:
 
-- The specification (`doc/spec.rst`), the interface (`doc/interface.rst`) and
-  the design review (`doc/design_review.rst`), with the reviews of the wider
-  scan interface and the fault that the testbench work found.
-- The bit-accurate reference model (`model/`) with its self-checks and the
-  vector generator; vectors in `tests/cases/`.
-- The RTL (`rtl/`, one module per file) and the self-checking testbench
-  (`tb/`, ten runs); coverage and mutant bars met at both levels, with the
-  surviving mutants and why they change no output listed in
-  `doc/verification.rst`.
-- The make-driven flow (`flow/`) from RTL to GDS and views at both levels,
-  and `make signoff`, which runs the sign-off command on each level and the
-  project's own checks: floorplan, clock tree, scan shift, four-state
-  simulation, IR maps, flat timing, the timing view check, pass latency and chirp
-  refill.
+- The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the
+  integration notes (`doc/integration.rst`) and the design review
+  (`doc/design_review.rst`), with the reviews of the top's new clock tree and
+  power grid.
+- The reference model (`model/`), the RTL (`rtl/`) and the self-checking
+  testbench (`tb/`); coverage and mutant bars met at both levels.
+- The partition: signed off (`SIGNOFF PASS`, partition run 12), after a leaf
+  buffer for registers that the tree builder hung on trunk nets, a
+  scan-enable tree by region, the `chirp_` pins over the chirp RAMs, and the
+  RTL assertions' enable (`runs/15_partition_closure.rst`). A rebuild from a
+  clean checkout gave byte-identical databases and GDS and `SIGNOFF PASS`.
+- The top's clock tree: built without insertion-delay padding, late gated
+  groups lifted up the tree, partition branches matched in length
+  (`runs/13_top_clock_balance.rst`). Register clock slew, skew-driven hold
+  at SS, structure, crossings and levels now pass.
+- The top's power grid: M8 at 5.4 um a net and an M9 mesh over the whole die
+  (`runs/12_top_ir_causes.rst`, the specification's Top power grid).
+- The flow (`flow/`) from RTL to GDS and views at both levels, `make signoff`
+  with the project's own checks, and `make handoff` for the views that chip
+  integration takes.
 
-Open (figures in `signoff/pending` and the run records):
+Open (each in `signoff/pending` with its figure and cause):
 
-- Top: hold misses (-194.9 ps at SS), register and port skew and clock slew,
-  all from its clock tree, whose groups were balanced at SS by delay chains
-  that do not track at FF (`runs/09_top_clock_tree.rst`); the scan input
-  delay buffers drive long wires without repair; static IR drop of 6.96% and
-  9.59% against 1.5% (estimate) on the first grid, whose M8 and M9 were too
-  thin; the new grid is in the power grid stage but not yet routed, and the
-  command draws each partition's current at one node, which stays a `tool:`
-  row with `make ir-map` in its place (`runs/12_top_ir_causes.rst`); its hold ECOs were not run
-  in this pass. Flat timing and the top's own clock tree check fail (see the
-  own checks).
-- Partition views: those behind run 8 of the top were written without wire
-  parasitics, and their clock-to-output was up to 192 ps short. Rebuilt with
-  their wires they still differ from the netlist by up to 27 ps at SS, since
-  the timing model carries no OCV derate in its setup and hold and one table
-  for early and late paths (`runs/14_view_against_flat.rst`). The top's
-  partition clock branches were balanced to the old views' insertion delay.
-- Partition: clock slew on five registers hung on a trunk net of the register
-  tree, scan-enable slew on 13 pins at FF, the chirp RAMs no longer nearest
-  the chirp pins after the partition was made flatter, 61.5 ps of register
-  skew against the own check's 60 ps.
-- The top's own logic is 2.2 times the first estimate (38,103 cells against
-  17,000), most of it in the collector's staging and the tree's RAM port
-  registers. The specification now plans 38,000 cells, with a breakdown by
-  unit, and the sign-off bar of 1.5 times 34,000 holds.
+@TOP_OPEN@
+- The partition's timing views differ from its flat netlist by up to 27 ps at
+  SS at its ports, since the timing model carries no OCV derate in its setup
+  and hold arcs and one table for early and late paths
+  (`runs/14_view_against_flat.rst`); flat timing is the authority there.
+- The virus workload accesses the transform banks in 0.757 of the cycles of
+  its frames and has no transform pass in a quarter of its run
+  (`runs/ir/virus_workload.rst`); sign-off counts every SRAM at one access a
+  cycle, so the IR estimates do not rest on it.
+- Not written: a check of the top's grid voltage at the partition landings,
+  where the design review's model puts up to 9.3 mV near the die corners.
 
 RTL freeze: the RTL is frozen at commit `887e5b9`. Later RTL changes need a
 reason from a report, a review or a failing test. One has been made: the
