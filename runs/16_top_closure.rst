@@ -1,0 +1,64 @@
+Top closure: routing, sign-off and the hold ECO
+===============================================
+
+Top run 11 took the top from its new floorplan (the partition's views of
+partition run 12, the new power grid) through the new clock tree (run record
+13), routing with hold repair, a hold ECO and sign-off. Its placement and tree
+were built before the function SDC gave ``scan_out`` a setup false path (run
+record 14); routing, the ECO and sign-off read the SDC with it.
+
+Routing
+-------
+
+Global routing had no overflow (16.3% of the resources on M2 to M7, 4% of
+M7). The routing stage's hold repair, on global-route estimates and with the
+resizer's buffer bound raised to 40%, finished, and detailed routing ended
+with 0 violations in its fourth iteration::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    worst slack max 18.65          (function, SS, extracted)
+    worst slack min -37.67         (function, FF, extracted)
+
+Sign-off on the routed top
+--------------------------
+
+``signoff run`` on that database: ``SIGNOFF FAIL``, 22 checks passed. The
+structure, crossings and levels checks failed only on pending rows that no
+longer failed (they were removed). Open against the old rows:
+
+============================  ==============================  ==============================
+item                          top run 8 (old tree, old grid)  top run 11 after routing
+============================  ==============================  ==============================
+setup slack, SS               +14.8 ps                        +18.65 ps
+hold slack, SS / TT / FF      -194.9 / -155.2 / -135.3 ps     -0.6 / -13.4 / -37.7 ps
+hold endpoints missing, FF    up to 4,099                     409 of 24,588
+register clock slew, TT       168.2 ps                        passes (under 60 ps)
+port-register skew, SS        130 ps (16 registers)           76 ps (3 registers)
+slew, SS                      0.883 ns (scan inputs)          0.376 ns on 65 pins
+IR drop, VDD / VSS (command)  6.96% / 9.59%                   2.67% / 5.00%
+DRC, LVS, routing             clean                           clean
+============================  ==============================  ==============================
+
+The slew misses lie on long data wires, from the tree RAMs' read registers and
+in the collector, which the routing stage had repaired on global-route
+estimates. The IR figures are the command's, which draws each partition's
+current at one node (run record 12).
+
+Hold ECO
+--------
+
+The top's hold ECO now works on its first routing, in function and then
+shift, with the extracted wires read back from a SPEF at SS and FF (the
+flow's ECO and report stages had timed routed databases with pin loads only,
+run record 14). A delay buffer went ahead of each endpoint under 10 ps of
+hold slack, four rounds a mode::
+
+    ECO hold func round 1: 1505 endpoints under the margin
+    ECO hold func round 2: 476 endpoints under the margin
+    ECO hold func round 3: 166 endpoints under the margin
+    ECO hold func round 4: 43 endpoints under the margin
+    ECO hold shift round 1: 2 endpoints under the margin
+    ECO hold shift round 2: 0 endpoints under the margin
+
+The top was then routed again from scratch (0 violations) and written to
+GDS.
