@@ -22,11 +22,11 @@ which run.
 | target (specification) | limit | partition (run 12) | top (run 11) |
 |---|---|---|---|
 | sign-off verdict | `SIGNOFF PASS` | PASS, 28 checks | not signed off (open items below) |
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack >= 0 | +58.4 ps | @TOP_SETUP@ |
-| hold, every mode and corner | slack >= 0 | +5.5 ps (FF) | @TOP_HOLD@ |
-| register clock slew at TT | 60 ps | 59.98 ps | @TOP_SLEW@ |
-| port registers against the mean clock arrival | 50 ps | 25.8 ps | @TOP_PORT@ |
-| slew, capacitance and fanout | Liberty and SDC | pass | @TOP_ELEC@ |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack >= 0 | +58.4 ps | +3.1 ps after the hold ECO (+18.7 ps before it) |
+| hold, every mode and corner | slack >= 0 | +5.5 ps (FF) | -4.5 ps (SS), -5.9 ps (TT), -18.0 ps (FF) on 315 of 24,588 endpoints after the hold ECO (open) |
+| register clock slew at TT | 60 ps | 59.98 ps | 62.5 ps on 8 of 11,213 pins (open) |
+| port registers against the mean clock arrival | 50 ps | 25.8 ps | 50.9 ps on 3 of 382 (open) |
+| slew, capacitance and fanout | Liberty and SDC | pass | slew 0.474 ns against 0.32 ns on 131 pins at SS (open) |
 | frame length, steady state | 11,500 cycles | 11,027 cycles | 11,027 cycles |
 | butterfly pass latency, SRAM read included | 11 cycles | 7 cycles (`tests/pass_latency`) | |
 | chirp refill of all four partitions (8,192 coefficients) | 11,500 cycles | | 8,410 cycles (`tests/chirp_refill`) |
@@ -36,12 +36,12 @@ which run.
 | SLVT share of cells | 25% | 0% | 0% |
 | free M7 tracks over the whole die | one third | | 33.2% |
 | scan chains | 700 flops | 8 of 305 or 306 | 19 `clk` chains of 585 or 586, one `reg_clk` chain of 89 |
-| static IR drop at virus power, per rail (estimate) | 0.9% and 1.5% | 0.75% VDD, 0.68% VSS | @TOP_IR@ |
-| both levels at 1.25 times virus power (estimate) | 3% a rail | | @TOP_IR_SUM@ |
+| static IR drop at virus power, per rail (estimate) | 0.9% and 1.5% | 0.75% VDD, 0.68% VSS | own cells 1.27% VDD, 1.07% VSS; the command, with each partition at one node, 2.67% and 5.00% (a `tool:` row) |
+| both levels at 1.25 times virus power (estimate) | 3% a rail | | 2.53% VDD, 2.19% VSS (`make ir-map`) |
 | cells (estimate; top bar 1.5 x 34,000) | 24,000 and 38,000 | 20,192 synthesized | 38,103 synthesized |
-| bench run time, all runs | 40 s | 19.6 s | @TOP_BENCH@ |
-| coverage, lines and branches | 90% | 99.8%, 99.8% | @TOP_COV@ |
-| mutants caught, all and control | 85%, 70% | 93.3%, 95% | @TOP_MUT@ |
+| bench run time, all runs | 40 s | 19.6 s | in the sign-off run, under the limit |
+| coverage, lines and branches | 90% | 99.8%, 99.8% | bar met (sign-off `coverage`) |
+| mutants caught, all and control | 85%, 70% | 93.3%, 95% | bar met (sign-off `mutants`) |
 | DRC, LVS, routing | clean | clean | @TOP_DRC@ |
 
 Run records: partition run 12 in `runs/15_partition_closure.rst`, top run 11 in
@@ -95,7 +95,25 @@ Closed:
 
 Open (each in `signoff/pending` with its figure and cause):
 
-@TOP_OPEN@
+- Top hold: -18.0 ps at FF on 315 endpoints (-4.5 ps at SS on 3) after the
+  hold ECO, most of them scan hops between clock groups. The groups meet
+  within 13 ps of the median, but their registers spread 137 ps at SS, and
+  the ECO's rerouting moves the wires it was timed on
+  (`runs/16_top_closure.rst`).
+- Top clocks: register clock slew of 62.5 ps against 60 ps at TT on 8 pins
+  and port-register skew of 50.9 ps against 50 ps on 3 registers, both after
+  the ECO's rerouting; the own clock tree check reads 137 ps of skew against
+  its 60 ps.
+- Top electrical: 0.474 ns of slew against 0.32 ns at SS on 131 pins of long
+  data wires, repaired on global-route estimates only. A second ECO that runs
+  `repair_design` on the extracted wires first (29 nets) is in the flow but
+  was not signed off in this pass.
+- Top IR: the command draws each partition's current at one node, so it reads
+  2.67% and 5.00% against 1.5%; `make ir-map` stands in (`tool:` row), with
+  the top's own cells at 1.27% and 1.07% and both levels at 2.53% and 2.19%
+  of 3% at 1.25 times the virus power (`runs/ir/`).
+- Top views against the flat netlist (`make view-check`) not yet judged on
+  the top's own views.
 - The partition's timing views differ from its flat netlist by up to 27 ps at
   SS at its ports, since the timing model carries no OCV derate in its setup
   and hold arcs and one table for early and late paths
@@ -131,9 +149,14 @@ own RTL checks, the flow through placement of the partition and its abstract,
 synthesis of the top, `signoff run --early` on every level and the floorplan
 check with its run on a spoiled database. `make signoff` builds both levels to
 GDS from a clean checkout and runs the full sign-off and every own check; it
-takes hours and runs outside CI. It has not yet been run end to end in one go:
-each of its steps has been run through make, and every stage's stamp shows
-that the databases behind the figures here come from the committed flow. Single stages: `make place|cts|route|final
+takes hours and runs outside CI. A run from a clean checkout (at the commit
+that made every partition stage of this README) rebuilt the partition to
+byte-identical databases and GDS and gave `SIGNOFF PASS` and every own check
+of the partition but the view check; its top part, on the flow before the
+top's hold ECO, had not finished when this README was written. The top's
+figures here come from top run 11, whose placement and tree predate the
+`scan_out` false path in the function SDC, so `make` rebuilds the top from
+placement. Single stages: `make place|cts|route|final
 NAME=dde_partition|sprat_dde`; each stage is redone only when the content of
 its inputs changes.
 
