@@ -42,7 +42,7 @@ which run.
 | bench run time, all runs | 40 s | 19.6 s | in the sign-off run, under the limit |
 | coverage, lines and branches | 90% | 99.8%, 99.8% | bar met (sign-off `coverage`) |
 | mutants caught, all and control | 85%, 70% | 93.3%, 95% | bar met (sign-off `mutants`) |
-| DRC, LVS, routing | clean | clean | @TOP_DRC@ |
+| DRC, LVS, routing | clean | clean | LVS and routing clean; DRC in the run after the ECO not yet read |
 
 Run records: partition run 12 in `runs/15_partition_closure.rst`, top run 11 in
 `runs/13_top_clock_balance.rst` and `runs/16_top_closure.rst`, the IR causes in
@@ -54,18 +54,18 @@ have no power model.
 
 The checks that the sign-off command does not make, each run by `make signoff`
 on the final netlists and seen to fail on a broken input by its `-fails`
-target. Figures are from the runs of the partition run 11 and top run 8
-databases.
+target. Partition figures are from partition run 12 (and its clean rebuild),
+top figures from top run 11 after its hold ECO.
 
 | check | command | partition | top |
 |---|---|---|---|
-| floorplan, utilization, channel, SLVT, M7, pins, scan | `make check-floorplan` | 21 pass, 1 open (chirp RAMs no longer nearest the chirp pins) | 19 pass |
-| register clock tree | `make check-clock-tree` | fails: 61.5 ps skew against 60 ps at SS | fails: it reads the `clk` and `reg_clk` registers as one group, and the `clk` registers alone spread 214 ps (sign-off's figure) |
+| floorplan, utilization, channel, SLVT, M7, pins, scan | `make check-floorplan` | 22 pass | 19 pass |
+| register clock tree, per clock | `make check-clock-tree` | pass | fails: `clk` skew 136.8 ps at SS against 60 ps; three SRAMs 42 to 46 ps after the mean |
 | scan shift through every chain | `make scan-shift` | 8 chains pass | 52 chains pass, through the partitions |
 | four-state, control outputs after reset | `make four-state` | pass | pass |
-| IR map per rail (estimate); at the top, both levels at 1.25 times the virus power against 3% a rail | `make ir-map` | 0.75% VDD, 0.68% VSS | 6.96% VDD, 9.59% VSS (over); levels 5.40% VDD, 5.73% VSS (fails) |
-| flat timing, both modes, SS and FF | `make flat-timing` | | fails: hold -194.9 ps (as sign-off); setup +14.8 ps at SS, since the chain outputs carry no setup budget in function (`runs/14_view_against_flat.rst`) |
-| timing views against the netlist, by port group | `make view-check` | fails: up to 27 ps at SS on the views rebuilt with their wires (`runs/14_view_against_flat.rst`) | fails: the flow writes no top views yet; a trial on views from a copy of the views script failed by up to 569 ps, not analysed |
+| IR map per rail (estimate); at the top both levels at 1.25 times the virus power against 3% a rail | `make ir-map` | 0.75% VDD, 0.68% VSS | 2.53% VDD, 2.19% VSS: pass |
+| flat timing, both modes, SS and FF | `make flat-timing` | | not yet run on top run 11 |
+| timing views against the netlist, by port group | `make view-check` | fails: up to 27 ps at SS (`runs/14_view_against_flat.rst`) | not yet run on the top's views |
 | pass latency, chirp refill, clock gates | `make own-checks` | 7 cycles, 8,410 cycles, pass | |
 
 ## Status
