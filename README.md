@@ -64,7 +64,7 @@ top figures from top run 11 after its hold ECO.
 | scan shift through every chain | `make scan-shift` | 8 chains pass | 52 chains pass, through the partitions |
 | four-state, control outputs after reset | `make four-state` | pass | pass |
 | IR map per rail (estimate); at the top both levels at 1.25 times the virus power against 3% a rail | `make ir-map` | 0.75% VDD, 0.68% VSS | 2.53% VDD, 2.19% VSS: pass |
-| flat timing, both modes, SS and FF | `make flat-timing` | | not yet run on top run 11 |
+| flat timing, both modes, SS and FF | `make flat-timing` | | fails on hold as sign-off does (-4.5 ps at SS, -18.0 ps at FF); setup +3.1 ps, as sign-off; partition hold inside the flat top as alone (23.1 ps SS, 5.5 ps FF) |
 | timing views against the netlist, by port group | `make view-check` | fails: up to 27 ps at SS (`runs/14_view_against_flat.rst`) | not yet run on the top's views |
 | pass latency, chirp refill, clock gates | `make own-checks` | 7 cycles, 8,410 cycles, pass | |
 
