@@ -62,3 +62,36 @@ hold slack, four rounds a mode::
 
 The top was then routed again from scratch (0 violations) and written to
 GDS.
+
+Sign-off after the hold ECO
+---------------------------
+
+==============================  ==============================  ==============================
+item                            after routing                   after the hold ECO
+==============================  ==============================  ==============================
+setup slack, SS                 +18.65 ps                       +3.1 ps
+hold slack, SS / TT / FF        -0.6 / -13.4 / -37.7 ps         -4.5 / -5.9 / -18.0 ps
+hold endpoints missing, FF      409 of 24,588                   315 of 24,588
+register clock slew, TT         passes                          62.5 ps on 8 pins
+port-register skew, SS          76 ps (3 registers)             50.9 ps (3 registers)
+slew, SS                        0.376 ns on 65 pins             0.474 ns on 131 pins
+IR drop, VDD / VSS (command)    2.67% / 5.00%                   2.67% / 5.00%
+==============================  ==============================  ==============================
+
+The ECO mended most of the hold misses it had timed, but routing the whole
+top again moved the wires: new FF misses appeared on scan hops in the
+collector, the clock slew and the data slew got worse, and setup lost 15 ps.
+Flat timing of this database (both netlists and every copy's parasitics) read
+the same setup (+3.06 ps) and hold (-4.48 ps at SS, -17.97 ps at FF) as
+sign-off, and the partition's own hold inside the flat top was what it is
+alone (23.1 ps at SS, 5.5 ps at FF).
+
+``make ir-map`` on this run: the top's own cells drop 8.0 mV on VDD (1.27%)
+and 6.7 mV on VSS (1.07%), and with the partition's 4.7 and 4.3 mV both levels
+read 2.53% and 2.19% at 1.25 times the virus power, against 3%.
+
+What follows: the hold ECO now runs ``repair_design`` on the extracted wires
+before the delay buffers (29 nets at SS). A hold repair that keeps the routed
+wires (an incremental route of the touched nets) would stop the loop of
+repair and reroute; the flow's earlier incremental attempts crashed the
+detailed router, as the ECO stages' comments say.
