@@ -21,7 +21,7 @@ which run.
 
 | target (specification) | limit | partition (run 12) | top (run 11) |
 |---|---|---|---|
-| sign-off verdict | `SIGNOFF PASS` | PASS, 28 checks | not signed off (open items below) |
+| sign-off verdict | `SIGNOFF PASS` | PASS, 28 checks | `SIGNOFF FAIL`: 25 checks pass; open: hold, clocks, electrical, IR (a `tool:` row); the record check fails until the figures are recorded |
 | core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack >= 0 | +58.4 ps | +3.1 ps after the hold ECO (+18.7 ps before it) |
 | hold, every mode and corner | slack >= 0 | +5.5 ps (FF) | -4.5 ps (SS), -5.9 ps (TT), -18.0 ps (FF) on 315 of 24,588 endpoints after the hold ECO (open) |
 | register clock slew at TT | 60 ps | 59.98 ps | 62.5 ps on 8 of 11,213 pins (open) |
@@ -39,10 +39,10 @@ which run.
 | static IR drop at virus power, per rail (estimate) | 0.9% and 1.5% | 0.75% VDD, 0.68% VSS | own cells 1.27% VDD, 1.07% VSS; the command, with each partition at one node, 2.67% and 5.00% (a `tool:` row) |
 | both levels at 1.25 times virus power (estimate) | 3% a rail | | 2.53% VDD, 2.19% VSS (`make ir-map`) |
 | cells (estimate; top bar 1.5 x 34,000) | 24,000 and 38,000 | 20,192 synthesized | 38,103 synthesized |
-| bench run time, all runs | 40 s | 19.6 s | in the sign-off run, under the limit |
-| coverage, lines and branches | 90% | 99.8%, 99.8% | bar met (sign-off `coverage`) |
-| mutants caught, all and control | 85%, 70% | 93.3%, 95% | bar met (sign-off `mutants`) |
-| DRC, LVS, routing | clean | clean | LVS and routing clean; DRC in the run after the ECO not yet read |
+| bench run time, all runs | 40 s | 19.6 s | 25.9 s |
+| coverage, lines and branches | 90% | 99.8%, 99.8% | 99.5%, 99.4% |
+| mutants caught, all and control | 85%, 70% | 93.3%, 95% | 86.7%, 90% |
+| DRC, LVS, routing | clean | clean | clean (DRC on 252 of 1,260 windows) |
 
 Run records: partition run 12 in `runs/15_partition_closure.rst`, top run 11 in
 `runs/13_top_clock_balance.rst` and `runs/16_top_closure.rst`, the IR causes in
