@@ -149,9 +149,10 @@ set eco_delay_buffer BUFx2_ASAP7_75t_L
 # back: after routing, hold at FF was -37.7 ps in function.
 set eco_hold_from 6_route
 set eco_hold_modes {func shift}
-# Sign-off read 0.376 ns of slew against 0.32 ns at SS on 65 pins of the routed top,
-# on long data wires that the routing stage had repaired on estimates.
-set eco_repair_design 1
+# repair_design on the extracted wires ahead of the delay buffers (eco_repair_design)
+# was tried on top run 11, and the rerouted top then missed setup by 57 ps, so it is
+# left off.
+set eco_repair_design 0
 
 # FINAL
 set hold_vt_swaps {}
