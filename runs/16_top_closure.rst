@@ -95,3 +95,31 @@ before the delay buffers (29 nets at SS). A hold repair that keeps the routed
 wires (an incremental route of the touched nets) would stop the loop of
 repair and reroute; the flow's earlier incremental attempts crashed the
 detailed router, as the ECO stages' comments say.
+
+Second ECO: repair_design first (failed)
+----------------------------------------
+
+The same ECO with ``repair_design`` on the extracted wires ahead of the delay
+buffers (29 nets at SS, 19 buffers) was routed and signed off as well:
+``SIGNOFF FAIL``, 25 checks pass.
+
+==============================  ==============================  ==============================
+item                            first ECO                       second ECO
+==============================  ==============================  ==============================
+setup slack, SS                 +3.1 ps                         -57.1 ps (5 endpoints)
+hold slack, SS / TT / FF        -4.5 / -5.9 / -18.0 ps          -9.6 / -15.1 / -35.5 ps
+hold endpoints missing, FF      315                             257
+register clock slew, TT         62.5 ps on 8 pins               passes
+port-register skew, SS          50.9 ps                         passes
+slew, SS                        0.474 ns on 131 pins            0.673 ns on 227 pins
+==============================  ==============================  ==============================
+
+Both ECOs route the whole top again, and the differences come mostly from
+that rerouting, not from the 19 buffers: the worst setup path
+(``u_dedisperser.block_index[1]_reg`` to ``u_dedisperser.u_tree.draining_reg``)
+and the worst slew (``collect_data[691]_reg/SI``, 0.67 ns) lie on nets the
+repair did not touch. The setting is left off, so that the flow builds the
+first ECO again. Its database was overwritten by the second in this pass; the
+figures of the first ECO in the README come from its sign-off run. The
+routed picture in ``runs/`` is of the second ECO. Its figures were not
+recorded in ``runs/signoff.csv``, which still holds those of top run 8.
