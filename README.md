@@ -105,9 +105,11 @@ Open (each in `signoff/pending` with its figure and cause):
   the ECO's rerouting; the own clock tree check reads 137 ps of skew against
   its 60 ps.
 - Top electrical: 0.474 ns of slew against 0.32 ns at SS on 131 pins of long
-  data wires, repaired on global-route estimates only. A second ECO that runs
-  `repair_design` on the extracted wires first (29 nets) is in the flow but
-  was not signed off in this pass.
+  data wires, repaired on global-route estimates only. A second ECO that ran
+  `repair_design` on the extracted wires first (29 nets) made the rerouted
+  top worse (setup -57 ps, hold -35.5 ps at FF, 227 slew pins) and is left
+  off (`runs/16_top_closure.rst`). Each ECO routes the whole top again,
+  which moves the wires it was timed on.
 - Top IR: the command draws each partition's current at one node, so it reads
   2.67% and 5.00% against 1.5%; `make ir-map` stands in (`tool:` row), with
   the top's own cells at 1.27% and 1.07% and both levels at 2.53% and 2.19%
