@@ -151,14 +151,13 @@ own RTL checks, the flow through placement of the partition and its abstract,
 synthesis of the top, `signoff run --early` on every level and the floorplan
 check with its run on a spoiled database. `make signoff` builds both levels to
 GDS from a clean checkout and runs the full sign-off and every own check; it
-takes hours and runs outside CI. A run from a clean checkout (at the commit
-that made every partition stage of this README) rebuilt the partition to
-byte-identical databases and GDS and gave `SIGNOFF PASS` and every own check
-of the partition but the view check; its top part, on the flow before the
-top's hold ECO, had not finished when this README was written. The top's
-figures here come from top run 11, whose placement and tree predate the
-`scan_out` false path in the function SDC, so `make` rebuilds the top from
-placement. Single stages: `make place|cts|route|final
+takes hours and runs outside CI. It ran from a clean checkout at `e8f0a93`
+in 4.6 hours (`runs/17_clean_signoff.rst`): the partition rebuilt to
+byte-identical databases and GDS with `SIGNOFF PASS`, and the top, on that
+commit's flow without the hold ECO, to the same figures as top run 11 after
+routing. The top's figures in the tables come from top run 11 after its
+hold ECO, whose placement and tree predate the `scan_out` false path in the
+function SDC, so `make` rebuilds the top from placement. Single stages: `make place|cts|route|final
 NAME=dde_partition|sprat_dde`; each stage is redone only when the content of
 its inputs changes.
 
