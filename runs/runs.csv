@@ -24,4 +24,4 @@ run,level,stage,synth_cells,placed_cells,utilization,wns_ps,tns_ps,worst_slack_p
 11,sprat_dde,cts,38103,,,0,0,17.3,-42.6,,,,447.552 x 279.720,13_top_clock_balance.rst
 11,sprat_dde,route,38103,,,0,0,18.7,-37.7,0,0,,447.552 x 279.720,13_top_clock_balance.rst
 11,sprat_dde,final,38103,57807,,0,0,3.1,-18.0,0,0,8477,447.552 x 279.720,16_top_closure.rst
-17,sprat_dde,final,38103,,,0,0,18.7,-37.7,0,0,,447.552 x 279.720,17_clean_signoff.rst
+12,sprat_dde,final,38103,,,0,0,18.7,-37.7,0,0,,447.552 x 279.720,17_clean_signoff.rst
