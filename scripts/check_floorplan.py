@@ -51,7 +51,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level")
     parser.add_argument("--odb", help="database to check; default build/LEVEL/4_place.odb")
-    parser.add_argument("--spoil", metavar="OUT", help="write a copy of the database with a macro turned and a pin on M4")
+    parser.add_argument("--spoil", metavar="OUT", help="write a copy of the database with a macro turned and a pin one layer up")
     parser.add_argument("--expect-failure", action="store_true",
                         help="spoil the database, check the copy and pass only if the check fails on what was spoiled")
     args = parser.parse_args()
@@ -536,16 +536,16 @@ def clock_root(net):
 
 
 def spoil(block):
-    """Turns the first macro by 180 degrees and moves the first signal pin to M4."""
+    """Turns the first macro by 180 degrees and moves the first signal pin one layer up."""
     import odb
 
     macro = next(inst for inst in block.getInsts() if inst.getMaster().isBlock())
     macro.setPlacementStatus("PLACED")
     macro.setOrient("R180")
     bterm = next(bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND") and list(bterm.getBPins()))
-    layer = block.getDataBase().getTech().findLayer("M4")
     for pin in list(bterm.getBPins()):
         boxes = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in pin.getBoxes()]
+        layer = next(iter(pin.getBoxes())).getTechLayer().getUpperLayer().getUpperLayer()
         odb.dbBPin.destroy(pin)
         pin = odb.dbBPin.create(bterm)
         for box in boxes:
