@@ -58,7 +58,7 @@ foreach pin [all_registers -clock_pins] {
   set kind register
   if {[string match fakeram* $cell]} {
     set kind sram
-  } elseif {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+  } elseif {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     set kind block
   } elseif {[string match ICG* $cell]} {
     set kind gate
