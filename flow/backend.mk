@@ -17,14 +17,15 @@ PYTHON_EXE ?= python3
 
 .PHONY: cts route eco eco-hold final views check-clock-tree check-clock-tree-fails
 
-# One stamped job a stage: SS and FF side by side, func then shift.
+# One stamped job a stage: SS and FF side by side, func then shift. A failed report
+# fails the stage.
 define stage_reports
 	$(STAGE) --stamp $(BUILD)/$(1)_reports.stamp --log $(BUILD)/logs/$(1)_reports.log \
 	  --inputs $(BUILD)/$(1).odb flow/load.tcl flow/report.tcl $(CLOCK_TREE_SETTINGS) $(SDC) \
 	  --outputs $(foreach mode,func shift,$(foreach corner,SS FF,$(BUILD)/reports/$(1)_$(mode)_$(corner).txt)) \
-	  -- sh -c 'for mode in func shift; do \
-	    for corner in SS FF; do FLOW_STAGE=$(1) FLOW_MODE=$$mode FLOW_CORNER=$$corner $(OPENROAD) flow/report.tcl & done; \
-	    wait; done'
+	  -- sh -c 'for mode in func shift; do jobs=""; \
+	    for corner in SS FF; do FLOW_STAGE=$(1) FLOW_MODE=$$mode FLOW_CORNER=$$corner $(OPENROAD) flow/report.tcl & jobs="$$jobs $$!"; done; \
+	    for job in $$jobs; do wait $$job || exit 1; done; done'
 endef
 
 cts: place
@@ -48,16 +49,19 @@ eco: route
 	  --outputs $(BUILD)/6_eco.odb \
 	  -- $(OPENROAD) flow/eco.tcl
 
-# The few hold misses that the fresh routing leaves get delay buffers, routed incrementally.
-# The top takes its hold buffers straight on its first routing, which is routed again
-# once.
+# The few hold misses that the fresh routing leaves get delay buffers. The partition is
+# routed again; the top takes its hold and slew repairs straight on its first routing,
+# and routes only the nets that they touch.
 ECO_HOLD_FROM := $(if $(filter sprat_dde,$(NAME)),route,eco)
+ECO_HOLD_SCRIPT := $(if $(filter sprat_dde,$(NAME)),flow/eco_incremental.tcl,flow/eco_hold.tcl)
+ECO_SECTION := 'flow/$(NAME)/settings.tcl\#ECO'
+ECO_SETTINGS := $(if $(filter sprat_dde,$(NAME)),$(ECO_SECTION))
 
 eco-hold: $(ECO_HOLD_FROM)
 	$(STAGE) --stamp $(BUILD)/6_eco_hold.stamp --log $(BUILD)/logs/6_eco_hold.log $(CHECKED) \
-	  --inputs $(LEVEL_INPUTS) $(BUILD)/6_$(ECO_HOLD_FROM).odb flow/corners.tcl flow/eco_hold.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(ROUTING_SETTINGS) $(SDC) \
+	  --inputs $(LEVEL_INPUTS) $(BUILD)/6_$(ECO_HOLD_FROM).odb flow/corners.tcl $(ECO_HOLD_SCRIPT) $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(ROUTING_SETTINGS) $(SDC) $(ECO_SETTINGS) \
 	  --outputs $(BUILD)/6_eco_hold.odb \
-	  -- $(OPENROAD) flow/eco_hold.tcl
+	  -- $(OPENROAD) $(ECO_HOLD_SCRIPT)
 
 # The GDS is streamed from the final database's DEF. fakeram has no layout in the kit,
 # so its cells stay empty and are read as black boxes.

@@ -145,14 +145,21 @@ set route_hold_margin 8
 set eco_setup_margin 10
 set eco_hold_margin 10
 set eco_delay_buffer BUFx2_ASAP7_75t_L
-# The hold ECO works on the first routing, in both modes, with the extracted wires read
-# back: after routing, hold at FF was -37.7 ps in function.
+
+# ECO
+# The ECO works on the first routing, in both modes, and routes only the nets that it
+# touches: routing the whole top again moved enough wires to undo its repairs.
 set eco_hold_from 6_route
 set eco_hold_modes {func shift}
-# repair_design on the extracted wires ahead of the delay buffers (eco_repair_design)
-# was tried on top run 11, and the rerouted top then missed setup by 57 ps, so it is
-# left off.
-set eco_repair_design 0
+set eco_slew_margin 10
+set eco_setup_guard 25
+# Three output-select registers sit at the near end of a 60 um leaf that also clocks the
+# shifter, and arrive 74 ps after the mean at SS. They join the leaf of their neighbours.
+set eco_clock_moves {
+  {u_dedisperser.u_output.read_select\[3\]_reg} {u_dedisperser.u_output.read_select\[0\]_reg}
+  {u_dedisperser.u_output.read_select\[4\]_reg} {u_dedisperser.u_output.read_select\[0\]_reg}
+  {u_dedisperser.u_output.read_select\[5\]_reg} {u_dedisperser.u_output.read_select\[0\]_reg}
+}
 
 # FINAL
 set hold_vt_swaps {}

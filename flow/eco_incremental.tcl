@@ -1,0 +1,191 @@
+source flow/corners.tcl
+open_checkpoint $build/$eco_hold_from.odb
+set ::clock_tree_built 1
+set_routing_layers -signal [join $route_signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# SNAPSHOT
+# Each instance's cell and place, and each net's pins, as routed. Only the nets whose
+# pins change or move lose their wires, so the rest of the routing stays as it is.
+proc instance_key {inst} {
+  return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+
+proc net_key {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set routed_instances [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_instances [$inst getName] [instance_key $inst]
+}
+set routed_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set routed_nets [$net getName] [net_key $net]
+  }
+}
+global_route -start_incremental
+
+# CLOCK MOVES
+# Each register named in eco_clock_moves is clocked from the leaf net of its partner.
+# The nets lose their wires before extraction, so they are timed with pin loads only.
+foreach {register partner} $eco_clock_moves {
+  set iterm [[$block findInst $register] findITerm CLK]
+  set target [[[$block findInst $partner] findITerm CLK] getNet]
+  set source [$iterm getNet]
+  puts "ECO clock: $register from [$source getName] to [$target getName]"
+  foreach net [list $source $target] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $target
+}
+
+# PARASITICS
+# The routed wires are extracted once and read back for each corner, since
+# extract_parasitics alone leaves the timer with pin loads only.
+define_process_corner -ext_model_index 0 X
+read_constraints $sdc_func
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/reports/6_eco_hold.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/reports/6_eco_hold.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+# SLEW AND LOAD
+# The routing stage repaired slew on global-route estimates. The long data wires are
+# mended here on the extracted ones.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+report_check_types -max_slew -max_capacitance -violators
+
+# DELAY BUFFERS
+# Each endpoint under the margin gets a delay buffer right at its pin, up to four rounds
+# a mode, unless its setup slack could not carry one. A later mode's constraints are read
+# over the earlier one's, which its clocks and case analysis replace.
+foreach mode $eco_hold_modes {
+  read_constraints constraints/$design.$mode.sdc
+  report_worst_slack -min
+  report_tns -min
+  for {set round 1} {$round <= 4} {incr round} {
+    utl::redirectStringBegin
+    report_checks -path_delay min -slack_max $eco_hold_margin -group_path_count 5000 -endpoint_path_count 1 -format end
+    set listing [utl::redirectStringEnd]
+    set endpoints {}
+    foreach line [split $listing "\n"] {
+      if {[regexp {^(\S+/\S+)\s+\(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack]} {
+        lappend endpoints $pin
+      }
+    }
+    set index 0
+    set kept 0
+    foreach pin [lsort -unique $endpoints] {
+      if {![llength [get_pins -quiet $pin]]} {
+        continue
+      }
+      set setup [get_property [get_pins $pin] slack_max]
+      if {$setup ne "INF" && $setup < $eco_setup_guard} {
+        incr kept
+        continue
+      }
+      insert_buffer -buffer_cell $eco_delay_buffer -load_pins [get_pins $pin] \
+        -buffer_name eco_late_${mode}_${round}_$index -net_name eco_late_net_${mode}_${round}_$index
+      incr index
+    }
+    puts "ECO hold $mode round $round: [llength $endpoints] endpoints under the margin, $index buffered, $kept kept for setup"
+    if {!$index} {
+      break
+    }
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# PLACEMENT
+# Cells that kept their cell and place are locked, so that only new and resized cells
+# move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed_instances $name] && [dict get $routed_instances $name] eq [instance_key $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TOUCHED NETS
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_instances $name] || [dict get $routed_instances $name] ne [instance_key $inst]} {
+    lappend moved $inst
+  }
+}
+set touched [dict create]
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_key $net])} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [llength $moved] cells new, resized or moved, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $build/reports/6_eco_hold_congestion.rpt
+
+# DETAILED ROUTE
+# The detailed router can stop on a pin without an access point on a net that the ECO
+# did not touch (DRT-1231). That net loses its wires too, and routing is run again.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {detailed_route -output_drc $build/reports/6_eco_hold_drc.rpt -verbose 1} message]
+  if {!$failed} {
+    break
+  }
+  puts "ECO detailed route attempt $attempt: $message"
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  foreach word [regexp -all -inline {[^\s()]+/[^\s()]+} $message] {
+    set pin [get_pins -quiet $word]
+    if {[llength $pin]} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        puts "ECO: [$net getName] loses its wires"
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+check_antennas -report_file $build/reports/6_eco_hold_antennas.rpt
+
+write_db $build/6_eco_hold.odb
