@@ -51,7 +51,7 @@ eco: route
 
 # The few hold misses that the fresh routing leaves get delay buffers. The partition is
 # routed again; the top takes its hold and slew repairs straight on its first routing,
-# and routes only the nets that they touch.
+# and keeps the first routing's guides for the nets that they do not touch.
 ECO_HOLD_FROM := $(if $(filter sprat_dde,$(NAME)),route,eco)
 ECO_HOLD_SCRIPT := $(if $(filter sprat_dde,$(NAME)),flow/eco_incremental.tcl,flow/eco_hold.tcl)
 ECO_SECTION := 'flow/$(NAME)/settings.tcl\#ECO'

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 # SNAPSHOT
 # Each instance's cell and place, and each net's pins, as routed. Only the nets whose
-# pins change or move lose their wires, so the rest of the routing stays as it is.
+# pins change or move are routed globally again, so the rest keep their guides.
 proc instance_key {inst} {
   return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
 }
@@ -154,18 +154,21 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+puts "ECO: [llength $moved] cells new, resized or moved, [dict size $touched] nets touched"
+global_route -end_incremental -congestion_report_file $build/reports/6_eco_hold_congestion.rpt
+
+# The detailed router routes every guide again and reads the old wires as obstacles
+# (1.8 million violations in its first pass, against 12,589 from scratch), so every
+# signal wire is taken up. The untouched nets keep the guides of the first routing.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [llength $moved] cells new, resized or moved, [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $build/reports/6_eco_hold_congestion.rpt
 
 # DETAILED ROUTE
-# The detailed router can stop on a pin without an access point on a net that the ECO
-# did not touch (DRT-1231). That net loses its wires too, and routing is run again.
+# The detailed router can stop on a pin without an access point (DRT-1231). That net
+# loses its wires, and routing is run again.
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {detailed_route -output_drc $build/reports/6_eco_hold_drc.rpt -verbose 1} message]
   if {!$failed} {

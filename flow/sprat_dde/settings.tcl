@@ -147,8 +147,9 @@ set eco_hold_margin 10
 set eco_delay_buffer BUFx2_ASAP7_75t_L
 
 # ECO
-# The ECO works on the first routing, in both modes, and routes only the nets that it
-# touches: routing the whole top again moved enough wires to undo its repairs.
+# The ECO works on the first routing, in both modes, and globally routes only the nets
+# that it touches: a fresh global route of the whole top moved enough wires to undo its
+# repairs.
 set eco_hold_from 6_route
 set eco_hold_modes {func shift}
 set eco_slew_margin 10
