@@ -49,6 +49,11 @@ module dde_butterfly_engine (
       checks_armed <= 16'hA5C3;
   end
 
+  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
+  // a random state can pulse the local reset low in its first cycles, before the pin's reset
+  // arrives and while the state upstream is still random.
+  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
+
   logic local_reset;
 
   assign local_reset = !rst_n;
@@ -638,10 +643,10 @@ module dde_butterfly_engine (
 
     always_ff @(posedge clk) begin
       if (rst_n && checks_armed == 16'hA5C3) begin
-        assert (!(bank_read[bank] && bank_result_write[bank]));
-        assert (!(bank_read[bank] && bank_load_write[bank]));
-        assert (!(bank_result_write[bank] && bank_load_write[bank]));
-        assert (bank_write[bank] == (bank_result_write[bank] || bank_load_write[bank]));
+        assert (checks_settled -> !(bank_read[bank] && bank_result_write[bank]));
+        assert (checks_settled -> !(bank_read[bank] && bank_load_write[bank]));
+        assert (checks_settled -> !(bank_result_write[bank] && bank_load_write[bank]));
+        assert (checks_settled -> bank_write[bank] == (bank_result_write[bank] || bank_load_write[bank]));
       end
     end
   end
@@ -703,7 +708,7 @@ module dde_butterfly_engine (
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed == 16'hA5C3) begin
-      assert (!(spectrum_read && spectrum_write));
+      assert (checks_settled -> !(spectrum_read && spectrum_write));
     end
   end
 

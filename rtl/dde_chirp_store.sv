@@ -29,6 +29,11 @@ module dde_chirp_store (
       checks_armed <= 16'hA5C3;
   end
 
+  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
+  // a random state can pulse the local reset low in its first cycles, before the pin's reset
+  // arrives and while the state upstream is still random.
+  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
+
   logic local_reset;
 
   assign local_reset = !rst_n;
@@ -176,8 +181,8 @@ module dde_chirp_store (
     // A bank is read only while full and refilled only while not full.
     always_ff @(posedge clk) begin
       if (rst_n && checks_armed == 16'hA5C3) begin
-        assert (!(read_request && write_request));
-        assert (!(write_request && full[bank]));
+        assert (checks_settled -> !(read_request && write_request));
+        assert (checks_settled -> !(write_request && full[bank]));
       end
     end
   end

@@ -27,6 +27,11 @@ module dde_overlap_buffer (
       checks_armed <= 16'hA5C3;
   end
 
+  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
+  // a random state can pulse the local reset low in its first cycles, before the pin's reset
+  // arrives and while the state upstream is still random.
+  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
+
   logic local_reset;
 
   assign local_reset = !rst_n;
@@ -126,8 +131,8 @@ module dde_overlap_buffer (
   // The top writes only while no block is held, so no load pass can meet a write.
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed == 16'hA5C3) begin
-      assert (!(write_valid && load_read));
-      assert (!(write_valid && held));
+      assert (checks_settled -> !(write_valid && load_read));
+      assert (checks_settled -> !(write_valid && held));
     end
   end
 

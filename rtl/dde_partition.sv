@@ -52,6 +52,11 @@ module dde_partition (
       checks_armed <= 16'hA5C3;
   end
 
+  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
+  // a random state can pulse the local reset low in its first cycles, before the pin's reset
+  // arrives and while the state upstream is still random.
+  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
+
   // INPUT REGISTERS
   logic        smp_valid_q;
   logic [7:0]  smp_index_q;
@@ -268,7 +273,7 @@ module dde_partition (
   // The top starts a frame only on a held block.
   always_ff @(posedge clk) begin
     if (core_rst_n && checks_armed == 16'hA5C3) begin
-      assert (!(frame_start_q && !sequencer_busy && !held));
+      assert (checks_settled -> !(frame_start_q && !sequencer_busy && !held));
     end
   end
 

@@ -163,5 +163,9 @@ set eco_clock_moves {
 }
 
 # FINAL
-set hold_vt_swaps {}
+# After the ECO's routing one scan hop missed hold, by 9.3 ps at SS and 5.7 ps at FF:
+# u_dedisperser.collect_data[441]_reg to collect_data[691]_reg/SI, between the read
+# clocks of two collector RAMs, through the repair buffer wire24538 (SLVT). As RVT, of the
+# same footprint, it leaves +14.2 ps at SS and +1.7 ps at FF on the extracted wires.
+set hold_vt_swaps {wire24538}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
