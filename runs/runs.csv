@@ -25,3 +25,6 @@ run,level,stage,synth_cells,placed_cells,utilization,wns_ps,tns_ps,worst_slack_p
 11,sprat_dde,route,38103,,,0,0,18.7,-37.7,0,0,,447.552 x 279.720,13_top_clock_balance.rst
 11,sprat_dde,final,38103,57807,,0,0,3.1,-18.0,0,0,8477,447.552 x 279.720,16_top_closure.rst
 12,sprat_dde,final,38103,,,0,0,18.7,-37.7,0,0,,447.552 x 279.720,17_clean_signoff.rst
+13,dde_partition,final,20192,23433,0.544,0,0,58.4,5.5,0,0,3094,220.752 x 75.060,18_top_incremental_eco.rst
+13,sprat_dde,route,38103,,,0,0,18.7,-37.7,0,0,,447.552 x 279.720,18_top_incremental_eco.rst
+13,sprat_dde,final,38103,57890,,0,0,7.1,0.9,0,0,8484,447.552 x 279.720,18_top_incremental_eco.rst

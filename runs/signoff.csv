@@ -13,16 +13,16 @@ dde_partition,synth_cells,20192
 dde_partition,timed_endpoints,11134
 dde_partition,wire_length_um,133167
 sprat_dde,bench_frame_cycles,11027
-sprat_dde,cell_area_um2,8402.59
+sprat_dde,cell_area_um2,8483.56
 sprat_dde,core_area_um2,125189
 sprat_dde,die_area_um2,125189
-sprat_dde,excepted_endpoints,336
-sprat_dde,exceptions,9
-sprat_dde,hold_slack_ns,-0.194854
+sprat_dde,excepted_endpoints,388
+sprat_dde,exceptions,10
+sprat_dde,hold_slack_ns,0.000928
 sprat_dde,max_delays_ns,1
 sprat_dde,period_ns,1
-sprat_dde,power_mw,231.164
-sprat_dde,setup_slack_ns,0.014781
+sprat_dde,power_mw,231.264
+sprat_dde,setup_slack_ns,0.0071
 sprat_dde,synth_cells,38103
-sprat_dde,timed_endpoints,49452
-sprat_dde,wire_length_um,636728
+sprat_dde,timed_endpoints,49432
+sprat_dde,wire_length_um,622549
