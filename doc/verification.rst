@@ -472,10 +472,21 @@ mapped netlist. A first version with a 32-cycle shift register of the reset
 level gave 20,267 partition cells against 20,202 and 37,996 top cells
 against 38,103, and was dropped.
 
-The partition's modules keep the code alone. Every random-start run
-simulates the partition as a netlist, so their assertions never see a
-random start, and the partition's unit bench also runs on Icarus, which
-reads neither ``let`` nor ``$past``.
+The partition's modules first kept the code alone, since every random-start
+run of the partition's own sign-off simulates it as a netlist. The top's
+gate-level runs, however, simulate the partitions from their RTL inside the
+top's final netlist, and top run 13's run from random start ``seed3`` stopped
+at 3 ns on the partition's frame-start check in ``u_partition_1``: the top's
+reset pipeline (two synchronizer flops and the link's two stages) had pulsed
+the partition's reset in the same way. The partition's modules
+(``dde_partition``, ``dde_butterfly_engine``, ``dde_chirp_store``,
+``dde_overlap_buffer``) now carry ``checks_settled`` too, and the top's
+gate-level runs pass, 20 of 20. The partition's unit bench also runs on
+Icarus, which reads neither ``let`` nor ``$past``; for Icarus alone
+(``__ICARUS__``) the term is a constant 1, since its runs start from unknown
+states, which leave the code unknown until a reset writes it. Both
+synthesised netlists stayed byte-identical, and the unit bench passes on
+Verilator and Icarus.
 
 We forced the failing state in short RTL runs of ``+test=regs``, with
 ``force`` statements in a scratch build only:

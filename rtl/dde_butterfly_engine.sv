@@ -52,7 +52,13 @@ module dde_butterfly_engine (
   // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
   // a random state can pulse the local reset low in its first cycles, before the pin's reset
   // arrives and while the state upstream is still random.
+`ifndef __ICARUS__
   let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
+`else
+  // Icarus reads neither let nor $past. Its runs start from unknown states, which leave
+  // the code unknown until a reset writes it, so no power-up pulse can arm the checks.
+  localparam bit checks_settled = 1'b1;
+`endif
 
   logic local_reset;
 
