@@ -482,11 +482,14 @@ the partition's reset in the same way. The partition's modules
 (``dde_partition``, ``dde_butterfly_engine``, ``dde_chirp_store``,
 ``dde_overlap_buffer``) now carry ``checks_settled`` too, and the top's
 gate-level runs pass, 20 of 20. The partition's unit bench also runs on
-Icarus, which reads neither ``let`` nor ``$past``; for Icarus alone
-(``__ICARUS__``) the term is a constant 1, since its runs start from unknown
-states, which leave the code unknown until a reset writes it. Both
-synthesised netlists stayed byte-identical, and the unit bench passes on
-Verilator and Icarus.
+Icarus, which reads neither ``let`` nor ``$past``, so each of these checks
+has a copy for Icarus (``__ICARUS__``) with the code alone, and the
+``$past`` term stands in the other copy itself: Icarus's runs start from
+unknown states, which leave the code unknown until a reset writes it. The
+switch encloses assertions only, since the sign-off's design check fails a
+switch that gives two tools other code (a first version with a ``let``
+declaration under the switch failed it). Both synthesised netlists stayed
+byte-identical, and the unit bench passes on Verilator and Icarus.
 
 We forced the failing state in short RTL runs of ``+test=regs``, with
 ``force`` statements in a scratch build only:

@@ -49,16 +49,11 @@ module dde_butterfly_engine (
       checks_armed <= 16'hA5C3;
   end
 
-  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
-  // a random state can pulse the local reset low in its first cycles, before the pin's reset
-  // arrives and while the state upstream is still random.
-`ifndef __ICARUS__
-  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
-`else
-  // Icarus reads neither let nor $past. Its runs start from unknown states, which leave
-  // the code unknown until a reset writes it, so no power-up pulse can arm the checks.
-  localparam bit checks_settled = 1'b1;
-`endif
+  // Each check also needs the code to have stood eight cycles earlier. A reset pipeline that
+  // powers up in a random state can pulse the local reset low in its first cycles, before
+  // the pin's reset arrives and while the state upstream is still random. Icarus reads no
+  // $past; its runs start from unknown states, which leave the code unknown until a reset
+  // writes it, so its copy of each check has the code alone.
 
   logic local_reset;
 
@@ -649,10 +644,17 @@ module dde_butterfly_engine (
 
     always_ff @(posedge clk) begin
       if (rst_n && checks_armed == 16'hA5C3) begin
-        assert (checks_settled -> !(bank_read[bank] && bank_result_write[bank]));
-        assert (checks_settled -> !(bank_read[bank] && bank_load_write[bank]));
-        assert (checks_settled -> !(bank_result_write[bank] && bank_load_write[bank]));
-        assert (checks_settled -> bank_write[bank] == (bank_result_write[bank] || bank_load_write[bank]));
+`ifndef __ICARUS__
+        assert (($past(checks_armed, 8) == 16'hA5C3) -> !(bank_read[bank] && bank_result_write[bank]));
+        assert (($past(checks_armed, 8) == 16'hA5C3) -> !(bank_read[bank] && bank_load_write[bank]));
+        assert (($past(checks_armed, 8) == 16'hA5C3) -> !(bank_result_write[bank] && bank_load_write[bank]));
+        assert (($past(checks_armed, 8) == 16'hA5C3) -> bank_write[bank] == (bank_result_write[bank] || bank_load_write[bank]));
+`else
+        assert (!(bank_read[bank] && bank_result_write[bank]));
+        assert (!(bank_read[bank] && bank_load_write[bank]));
+        assert (!(bank_result_write[bank] && bank_load_write[bank]));
+        assert (bank_write[bank] == (bank_result_write[bank] || bank_load_write[bank]));
+`endif
       end
     end
   end
@@ -714,7 +716,11 @@ module dde_butterfly_engine (
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed == 16'hA5C3) begin
-      assert (checks_settled -> !(spectrum_read && spectrum_write));
+`ifndef __ICARUS__
+      assert (($past(checks_armed, 8) == 16'hA5C3) -> !(spectrum_read && spectrum_write));
+`else
+      assert (!(spectrum_read && spectrum_write));
+`endif
     end
   end
 

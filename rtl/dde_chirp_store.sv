@@ -29,16 +29,11 @@ module dde_chirp_store (
       checks_armed <= 16'hA5C3;
   end
 
-  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
-  // a random state can pulse the local reset low in its first cycles, before the pin's reset
-  // arrives and while the state upstream is still random.
-`ifndef __ICARUS__
-  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
-`else
-  // Icarus reads neither let nor $past. Its runs start from unknown states, which leave
-  // the code unknown until a reset writes it, so no power-up pulse can arm the checks.
-  localparam bit checks_settled = 1'b1;
-`endif
+  // Each check also needs the code to have stood eight cycles earlier. A reset pipeline that
+  // powers up in a random state can pulse the local reset low in its first cycles, before
+  // the pin's reset arrives and while the state upstream is still random. Icarus reads no
+  // $past; its runs start from unknown states, which leave the code unknown until a reset
+  // writes it, so its copy of each check has the code alone.
 
   logic local_reset;
 
@@ -187,8 +182,13 @@ module dde_chirp_store (
     // A bank is read only while full and refilled only while not full.
     always_ff @(posedge clk) begin
       if (rst_n && checks_armed == 16'hA5C3) begin
-        assert (checks_settled -> !(read_request && write_request));
-        assert (checks_settled -> !(write_request && full[bank]));
+`ifndef __ICARUS__
+        assert (($past(checks_armed, 8) == 16'hA5C3) -> !(read_request && write_request));
+        assert (($past(checks_armed, 8) == 16'hA5C3) -> !(write_request && full[bank]));
+`else
+        assert (!(read_request && write_request));
+        assert (!(write_request && full[bank]));
+`endif
       end
     end
   end

@@ -52,16 +52,11 @@ module dde_partition (
       checks_armed <= 16'hA5C3;
   end
 
-  // The code must also have stood eight cycles earlier. A reset pipeline that powers up in
-  // a random state can pulse the local reset low in its first cycles, before the pin's reset
-  // arrives and while the state upstream is still random.
-`ifndef __ICARUS__
-  let checks_settled = $past(checks_armed, 8) == 16'hA5C3;
-`else
-  // Icarus reads neither let nor $past. Its runs start from unknown states, which leave
-  // the code unknown until a reset writes it, so no power-up pulse can arm the checks.
-  localparam bit checks_settled = 1'b1;
-`endif
+  // Each check also needs the code to have stood eight cycles earlier. A reset pipeline that
+  // powers up in a random state can pulse the local reset low in its first cycles, before
+  // the pin's reset arrives and while the state upstream is still random. Icarus reads no
+  // $past; its runs start from unknown states, which leave the code unknown until a reset
+  // writes it, so its copy of each check has the code alone.
 
   // INPUT REGISTERS
   logic        smp_valid_q;
@@ -279,7 +274,11 @@ module dde_partition (
   // The top starts a frame only on a held block.
   always_ff @(posedge clk) begin
     if (core_rst_n && checks_armed == 16'hA5C3) begin
-      assert (checks_settled -> !(frame_start_q && !sequencer_busy && !held));
+`ifndef __ICARUS__
+      assert (($past(checks_armed, 8) == 16'hA5C3) -> !(frame_start_q && !sequencer_busy && !held));
+`else
+      assert (!(frame_start_q && !sequencer_busy && !held));
+`endif
     end
   end
 
