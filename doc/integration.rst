@@ -110,14 +110,16 @@ Power and IR drop
 ==========================  ==============  ==============  =====================
 figure                      partition       top             run
 ==========================  ==============  ==============  =====================
-power at SS, workload       45.1 mW each    231.2 mW        sign-off runs of
-                                            in all          both levels
+power at SS, workload       45.1 mW each    231.3 mW        partition run 13,
+                                            in all          top run 13
 IR drop limit at virus      0.9%            1.5%            the specification
 power, per rail
-IR drop, VDD (estimate)     0.75%           6.96% (over)    sign-off runs of
-                                                            both levels
-IR drop, VSS (estimate)     0.68%           9.59% (over)    sign-off runs of
-                                                            both levels
+IR drop, VDD (estimate)     0.75%           1.27%           partition run 13,
+                                                            top run 13
+IR drop, VSS (estimate)     0.68%           1.07%           partition run 13,
+                                                            top run 13
+both levels at 1.25 times   2.53% VDD, 2.19% VSS            top run 13,
+virus power, limit 3%                                       ``make ir-map``
 ==========================  ==============  ==============  =====================
 
 The specification allows 3% per rail at 1.25 times the virus power, which is
@@ -126,13 +128,12 @@ their drops add. The top's share is counted from the bump pads, each fed at
 the centre of every M9 strap under it, so the drop in the package, the bumps
 and the chip's own grid is not included and must be budgeted by the chip. The
 SRAMs have no power model, so their power is the specification's figure and
-every IR figure is an estimate. The figures in the table are those of the
-first grid, whose M8 and M9 were too thin; the grid above replaced it, and its
-figures are in the README and the top's IR run record. The sign-off command
-draws each partition's current at one node of its supply pins, where the
-layout feeds it at every M7 landing, so the top's figure from the command
-overstates the drop; ``make ir-map`` adds the partition's own drop to the
-top's instead. The drop in the top's grid at the landings over the partitions
+every IR figure is an estimate. The top's figures are those of its own
+cells and SRAMs from ``make ir-map``. The sign-off command draws each
+partition's current at one node of its supply pins, where the layout feeds it
+at every M7 landing, so it reads 2.67% on VDD and 5.00% on VSS at the top, an
+open item of the command (a ``tool:`` row); ``make ir-map`` adds the
+partition's own drop to the top's instead. The drop in the top's grid at the landings over the partitions
 near the die corners, which lie 69 um from the nearest bump of one net, is
 not yet checked.
 
@@ -147,11 +148,11 @@ Clocks
 port         func      shift    mean arrival at the top's registers
                                 (SS, TT, FF)
 ===========  ========  =======  ========================================
-``clk``      1.0 GHz   100 MHz  0.87, 0.65, 0.52 ns
+``clk``      1.0 GHz   100 MHz  0.53, 0.40, 0.33 ns
 ``reg_clk``  100 MHz   100 MHz  65, 48, 38 ps
 ===========  ========  =======  ========================================
 
-The arrivals are from the top's sign-off run. The partitions' registers sit
+The arrivals are from the sign-off run of top run 13. The partitions' registers sit
 0.24 ns (SS) behind their own clock pins, and the top's tree brings them in
 with its own registers. ``clk`` and ``reg_clk`` are asynchronous to each
 other.
@@ -159,13 +160,11 @@ other.
 Every port budget is stated against the mean clock arrival at the block's
 registers, not against the clock pin. The chip must therefore clock the
 registers that talk to the sample input and the output the same insertion
-delay after its own clock root as the block's registers, which is 0.87 ns
-after the ``clk`` pin at SS, 0.65 ns at TT and 0.52 ns at FF. To the chip's
+delay after its own clock root as the block's registers, which is 0.53 ns
+after the ``clk`` pin at SS, 0.40 ns at TT and 0.33 ns at FF. To the chip's
 tree builder the ``clk`` pin is a sink with that insertion delay. The Liberty
 models carry the block's clock latency in their arcs, so the chip's timing
-with those models shows what is left. The latency will fall with the next
-clock tree of the top (a trial tree put the median at 526 ps at SS), and the
-models and these figures will change with it. ``reg_clk`` needs no
+with those models shows what is left. ``reg_clk`` needs no
 balancing: its port is asynchronous with 4 ns each way.
 
 Port budgets
@@ -218,8 +217,13 @@ uncertainty is 30 ps and hold 8 ps, with 5% OCV.
      - asynchronous, bounded at 1 ns to the synchronizers
      - asynchronous, bounded at 1 ns to the synchronizers
 
-The block's registers at these ports spread 130 ps at SS (``port_skew`` of
-the top's sign-off run, against 50 ps), an open item of the top's clock tree.
+The block's registers at these ports lie within 23.4 ps of the mean arrival
+(``port_skew`` of top run 13's sign-off run, against 50 ps). The mean is the
+sign-off's, over the top's own registers, with each partition timed by its
+views; with the partitions' registers counted as well (the project's flat
+timing) the reference register arrives 9.3 ps earlier at FF, and hold at
+``scan_in[43]`` in shift mode reads -8.4 ps instead of +0.9 ps. The chip
+should launch ``scan_in`` no earlier than the sign-off's reference.
 
 Resets
 ------
@@ -322,22 +326,32 @@ Notes on the views:
 Open items
 ----------
 
-These stand in the sign-off pending list and keep the block from being
-signed off. Each one can change the views.
+These stand in the sign-off pending list or in the project's own checks.
+Each one can change the views.
 
-- Hold at the top: -194.9 ps at SS, -155.2 ps at TT and -135.3 ps at FF on
-  1,589 to 4,099 of 24,588 endpoints, from the top's clock tree, whose groups
-  meet at SS by delay chains that scale differently at other corners. The top
-  was routed without hold repair in this pass.
-- Clocks at the top: register clock slew of 168 ps against 60 ps at TT on 38
-  pins, and the port-register skew of 130 ps above.
-- Electrical at the top: the scan input delay buffers drive long chain-input
-  wires (0.883 ns of slew), and scan-enable slew of 0.33 ns against 0.32 ns at
-  FF on 16 pins.
-- IR drop at the top: 6.96% and 9.59% against 1.5%, above.
-- Partition: clock slew on 5 register clock pins (86.7 ps against 60 ps at
-  TT), scan-enable slew on 13 pins at FF, the chirp RAMs no longer nearest the
-  chirp pins, and gate-level simulation of the synthesised netlist from one
-  random start.
-- The top's flat timing, which no sign-off check makes, misses setup by 88.2
-  ps at SS from a partition's last chain flop to ``scan_out[0]``, in function.
+- IR drop at the top as the sign-off command reads it: 2.67% on VDD and 5.00%
+  on VSS against 1.5%, with each partition's current drawn at one node (a
+  ``tool:`` row). The project's map, with the partition's own drop added to
+  the top's, reads 2.53% and 2.19% at 1.25 times the virus power against 3%.
+  The top's grid voltage at the partition landings near the die corners has
+  not been checked.
+- Flat timing of the top (both netlists and every copy's parasitics) misses
+  hold by 8.4 ps at FF in shift mode at ``scan_in[43]``, where sign-off reads
+  +0.9 ps, because the port reference register differs (see Port budgets);
+  at SS in shift mode the same input reads +1.9 ps. Setup in both modes and
+  hold in function agree with sign-off within 0.1 ps.
+- The partition's timing views are up to 27 ps optimistic at SS at its ports
+  against its flat netlist, since the timing model carries no OCV derate in
+  its setup and hold arcs; the top was signed off on these views, and the
+  flat timing above is the authority at the partition ports.
+- The top's timing models against its flat netlist (``make view-check``,
+  top run 13): early clock-to-output on ``m_axis_tdata`` is up to 209.6 ps
+  later in the model at SS (129.8 ps at FF), since each arc has one table for
+  the early and the late path and these outputs have short and long paths;
+  input setup and hold are up to 53 and 31 ps short at SS, the 5% derates
+  that the model leaves out of its constraints. Time hold at the outputs, and
+  the input margins, on the netlist and parasitics, not on the models.
+- The own clock-tree check reads 131.4 ps of register skew at SS at the top
+  against its 60 ps, and three SRAMs 33 to 35 ps after the register mean
+  against its 30 ps; the specification's clock slew and port-register skew
+  pass.

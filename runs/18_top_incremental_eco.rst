@@ -123,6 +123,46 @@ The own clock-tree check still fails: ``clk`` register skew 131.4 ps at SS and
 register mean against its 30 ps (a pending row). The specification's clock
 items (clock slew, port-register skew) and hold pass.
 
+Own checks on top run 13
+------------------------
+
+=================================  ==========================================================
+check                              result
+=================================  ==========================================================
+floorplan, and its failing run     19 pass; the spoiled copy fails 3 items, as it should
+clock tree                         fails: ``clk`` skew 131.4 ps at SS, 114.3 ps at FF (60 ps)
+scan shift, four-state             pass, with their failing runs
+IR map                             pass: 2.53% VDD, 2.19% VSS at 1.25 times the virus power
+flat timing                        fails: hold -8.43 ps at FF in shift at ``scan_in[43]``
+view check                         fails: up to 209.6 ps (early clock-to-output, SS)
+=================================  ==========================================================
+
+Flat timing read the same setup (+7.10 ps) and function hold (+8.16 ps at SS,
++1.75 ps at FF) as sign-off, and the partition's own hold inside the flat top
+was what it is alone. In shift mode it read -8.43 ps at FF and +1.88 ps at SS
+from ``scan_in[43]`` to ``access_word[6]_reg/SI``, where sign-off reads
++0.93 ps. The path is the top's own, and the difference lies in the input's
+reference: the port delays count from the register nearest the mean clock
+arrival, chosen by the sign-off's SDC helper among the registers that the
+session sees. With each partition as its timing view those are the top's
+11,213 registers, and the choice is ``u_tree.u_shifter.previous_a[180]_reg``
+(306.2 ps at FF); in the flat netlist the partitions' 9,788 registers join
+them, and the choice is ``g_collect[0].u_ram.collect_data[235]_reg``
+(296.9 ps). Which mean the specification's port budgets mean is not settled.
+
+The top's timing views (written in three sessions from the final database)
+differ from the flat netlist beyond the 5 ps tolerance in every port group.
+The largest is the early clock-to-output of ``m_axis_tdata``, up to 209.6 ps
+later in the view at SS: these outputs leave through paths of very different
+length, and each arc of the model has one table for early and late. Input
+setup and hold are up to 53.4 and 31.0 ps short at SS, as for the partition's
+views, since the model leaves the 5% derates out of its constraints.
+
+Sign-off at the release commit
+------------------------------
+
+SIGNOFF_FINAL
+
 Not done in this pass: a ``make signoff`` in one invocation at the final
 commit (it takes about five hours); the stages above are its steps, run by
 hand from an empty build.

@@ -11,7 +11,7 @@ of a hardened partition (`dde_partition`) and 46 SRAM macros.
 
 ![routed top level](runs/sprat_dde_routed.png)
 
-**Release 1.0** is the design and flow of commit `0b3a507`; the records and
+**Release 1.0** is the design and flow of commit `8839e1f`; the records and
 this README land on top of it. The partition is **signed off**: partition run
 13 gave `SIGNOFF PASS` (29 checks). The top is **not signed off**: top run 13
 gave `SIGNOFF OPEN`, 28 checks passed, with one item open:
@@ -67,19 +67,20 @@ the SRAMs have no power model.
 
 The checks that the sign-off command does not make, each run by `make signoff`
 on the final netlists and seen to fail on a broken input by its `-fails`
-target. Partition figures are from partition run 12 (and its clean rebuild),
-top figures from top run 11 after its hold ECO.
+target. Partition figures are from partition run 13, top figures from top
+run 13; every `-fails` run failed as it should.
 
 | check | command | partition | top |
 |---|---|---|---|
 | floorplan, utilization, channel, SLVT, M7, pins, scan | `make check-floorplan` | 22 pass | 19 pass |
-| register clock tree, per clock | `make check-clock-tree` | pass | fails: `clk` skew 136.8 ps at SS against 60 ps; three SRAMs 42 to 46 ps after the mean |
+| register clock tree, per clock | `make check-clock-tree` | pass | fails: `clk` skew 131.4 ps at SS and 114.3 ps at FF against 60 ps; three SRAMs 33 to 35 ps after the mean against 30 ps |
 | scan shift through every chain | `make scan-shift` | 8 chains pass | 52 chains pass, through the partitions |
 | four-state, control outputs after reset | `make four-state` | pass | pass |
 | IR map per rail (estimate); at the top both levels at 1.25 times the virus power against 3% a rail | `make ir-map` | 0.75% VDD, 0.68% VSS | 2.53% VDD, 2.19% VSS: pass |
-| flat timing, both modes, SS and FF | `make flat-timing` | | fails on hold as sign-off does (-4.5 ps at SS, -18.0 ps at FF); setup +3.1 ps, as sign-off; partition hold inside the flat top as alone (23.1 ps SS, 5.5 ps FF) |
-| timing views against the netlist, by port group | `make view-check` | fails: up to 27 ps at SS (`runs/14_view_against_flat.rst`) | not yet run on the top's views |
+| flat timing, both modes, SS and FF | `make flat-timing` | | fails: hold -8.4 ps at FF in shift at `scan_in[43]` (sign-off +0.9 ps), since with the partitions' registers counted the port reference register arrives 9.3 ps earlier; setup +7.1 ps and function hold +8.2 ps (SS) and +1.7 ps (FF), as sign-off; partition hold inside the flat top as alone (23.1 ps SS, 5.5 ps FF) |
+| timing views against the netlist, by port group | `make view-check` | fails: up to 27 ps at SS (`runs/14_view_against_flat.rst`) | fails: early clock-to-output 209.6 ps later in the view at SS on `m_axis_tdata`, input setup 53.4 ps short |
 | pass latency, chirp refill, clock gates | `make own-checks` | 7 cycles, 8,410 cycles, pass | |
+| hand-off views present and matching the sign-off netlists | `make check-handoff` | | 24 pieces, both levels |
 
 ## Status
 
@@ -117,11 +118,25 @@ Open (each in `signoff/pending` with its figure and cause):
   and 114.3 ps at FF against the check's 60 ps, and three SRAMs 33 to 35 ps
   after the register mean against its 30 ps. These are the project's own
   limits, not the specification's; hold and port-register skew pass.
+- Flat timing of the top: hold -8.4 ps at FF in shift mode at `scan_in[43]`,
+  where sign-off reads +0.9 ps. The port constraints count from the register
+  nearest the mean clock arrival; with the partitions' registers in the flat
+  netlist that is `g_collect[0].u_ram.collect_data[235]_reg`, 9.3 ps earlier
+  at FF than sign-off's `u_tree.u_shifter.previous_a[180]_reg`. Which mean
+  the port budgets mean, the top's registers or all of the block's, is not
+  settled in the specification.
 - The partition's timing views differ from its flat netlist by up to 27 ps at
   SS at its ports, since the timing model carries no OCV derate in its setup
   and hold arcs and one table for early and late paths
   (`runs/14_view_against_flat.rst`); flat timing is the authority there.
-- VIEWCHECK
+- The top's timing views against its flat netlist (`make view-check`): over
+  the 5 ps tolerance in every port group. Early clock-to-output on
+  `m_axis_tdata` is up to 209.6 ps later in the view at SS, since each arc of
+  the timing model has one table for the early and the late path and these
+  outputs have short and long paths; input setup and hold are up to 53 and
+  31 ps short at SS, the 5% derates that the model leaves out. Chip
+  integration must time hold at the outputs, and the input margins, on the
+  hand-off's netlist and parasitics, not on the models.
 - The virus workload accesses the transform banks in 0.757 of the cycles of
   its frames and has no transform pass in a quarter of its run
   (`runs/ir/virus_workload.rst`); sign-off counts every SRAM at one access a
@@ -145,7 +160,8 @@ pulse of the reset pipeline had armed, so every assertion of the top's
 modules waits until its check code has stood for eight cycles; and the top's
 gate-level simulation of its final netlist (top run 13, random start
 `seed3`) stopped the same way on the partition's frame-start assertion, so
-the partition's modules wait in the same way (commit `0b3a507`).
+the partition's modules wait in the same way (commits `0b3a507` and
+`8839e1f`, the second keeping the partition's unit bench readable by Icarus).
 
 ## Tools
 
