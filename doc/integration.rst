@@ -8,11 +8,12 @@ Sprat-DDE is delivered to the chip as one hard block, ``sprat_dde``, of
 the east edge, all on M4. The block routes up to M7, keeps a third of the M7
 tracks free for the chip, and takes its supply from bumps on M9 pads.
 
-The block is not signed off. The figures below come from the runs named
-beside them, mostly the first sign-off run of each level (partition run 11
-and top run 10 in the runs table, whose records are *Partition sign-off on
-the flatter outline* and *First sign-off run of the top*). Where the next
-clock tree or power grid of the top will change a figure, this is said.
+This is release 1.0. The partition is signed off; the top is not, since
+the sign-off command's IR reading stays open (see Open items). The timing,
+clock and power figures below come from partition run 13 and top run 13 (run
+record *Top run 13: a rebuild from an empty build, the incremental hold ECO
+and sign-off*); the pin spans, scan chains and M7 count from the earlier runs
+named beside them, whose floorplan and pins the release keeps.
 
 Pins
 ----

@@ -161,7 +161,25 @@ views, since the model leaves the 5% derates out of its constraints.
 Sign-off at the release commit
 ------------------------------
 
-SIGNOFF_FINAL
+Both levels were signed off again at ``8839e1f``, whose RTL differs from
+``0b3a507`` only inside assertions (a first version, ``d6da5f1``, put a
+``let`` declaration under an Icarus switch and failed the design check's
+``rtl/tool_switches`` item at both levels; those runs were stopped):
+
+- Partition: ``SIGNOFF PASS``, 29 checks, the same figures.
+- Top: 28 checks passed, IR open on its ``tool:`` row, and the figures equal
+  to those recorded (the record check passed, 16 items). The levels check
+  failed, since the partition's run of that commit had been written to
+  another folder and the default one still held the run of ``0b3a507``,
+  whose RTL had changed since. With the new partition run in its place,
+  ``signoff run --only levels`` passed. The top's verdict at ``8839e1f`` is
+  therefore ``SIGNOFF OPEN`` on IR alone, made of one full run and that one
+  check run again, not of a single run.
+- CI (``.ci/run``, a fresh clone, an empty HOME) passed at ``8839e1f`` in 24
+  minutes, 12 of 12 steps, on a machine busy with the sign-off runs.
+
+``make handoff`` wrote the 24 pieces of the hand-off from these databases and
+``make check-handoff`` passed (its failing run failed, as it should).
 
 Not done in this pass: a ``make signoff`` in one invocation at the final
 commit (it takes about five hours); the stages above are its steps, run by

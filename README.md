@@ -24,8 +24,10 @@ gave `SIGNOFF OPEN`, 28 checks passed, with one item open:
   stands in: both levels together read 2.53% on VDD and 2.19% on VSS at 1.25
   times the virus power, against the specification's 3% a rail (`runs/ir/`).
 
-Setup, hold, clock slew, port-register skew, slew, DRC, LVS and the
-gate-level simulations pass at the top. The own checks that still fail are
+Both verdicts were repeated at `8839e1f` (the top's levels check on a
+second run, since the first found the partition's earlier run in place;
+`runs/18_top_incremental_eco.rst`). Setup, hold, clock slew, port-register skew, slew, DRC, LVS and
+the gate-level simulations pass at the top. The own checks that still fail are
 listed below. The table says what has been measured and by which run.
 
 ## Targets and results
