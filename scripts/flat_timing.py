@@ -139,6 +139,8 @@ def read_session(session):
                 found.setdefault("ports", {})[fields[1]] = fields[2:]
             elif fields[0] == "annotation":
                 found.setdefault("annotation", {})[fields[1]] = (int(fields[2]), fields[3])
+            elif fields[0] == "reference":
+                found.setdefault("reference", []).append(fields[1:])
             elif fields[0] == "done":
                 found["done"] = True
             else:
@@ -206,6 +208,14 @@ def judge(session, found, port_check):
     if "clocks" in found:
         propagated = found["clocks"][0] == "1"
         item("clocks", True, "propagated" if propagated else "ideal, since the top has no tree yet")
+        if session["level"] == "flat" and propagated:
+            # The port budgets count from a register of the top's own (scripts/flat_reference.tcl).
+            chosen = found.get("reference", [])
+            names = found.get("partitions", ["0", ""])[1].split()
+            inside = [pin for _, pin in chosen if pin.split("/")[0] in names]
+            item("reference", bool(chosen) and not inside,
+                 "; ".join(f"{clock} from {pin}" for clock, pin in chosen) if chosen
+                 else "no port reference register was chosen")
     for check in ("setup", "hold"):
         if check not in found:
             item(check, False, "not reported")

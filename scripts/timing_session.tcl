@@ -108,7 +108,30 @@ set propagated $::clock_tree_built
 if {[info exists ::env(FLAT_PORT_CLOCK)] && $::env(FLAT_PORT_CLOCK) eq "source"} {
   set ::clock_tree_built 0
 }
-read_sdc $::env(FLAT_SDC)
+# The top's port budgets count from its own registers (the Sprat-DDE specification,
+# Port budgets), as sign-off reads them with each partition as a block. Flat, the
+# partitions' registers would enter the mean clock arrival too and move the reference
+# register, so the constraints are read with the partitions' registers left out of it.
+set sdc $::env(FLAT_SDC)
+if {$level eq "flat"} {
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  if {[regsub -all -line {^source /opt/signoff/sdc\.tcl$} $text "&\nsource scripts/flat_reference.tcl" text] != 1} {
+    error "$sdc does not source the clock arrival helper once"
+  }
+  set sdc $out/[file tail $sdc]
+  set handle [open $sdc w]
+  puts -nonewline $handle $text
+  close $handle
+}
+read_sdc $sdc
+if {$level eq "flat"} {
+  foreach name [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $name ,] clock pin
+    result reference $clock $pin
+  }
+}
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
