@@ -385,7 +385,10 @@ Port budgets
 
 A port budget is the part of a clock period that lies outside the level. It is
 counted at the slow corner from the mean clock arrival at the level's own
-registers. Every level is timed with a setup uncertainty of 30 ps, a hold
+registers. At the top these are the spine's registers: a partition's
+registers lie inside a hardened block and count in the partition's own
+budgets, so a flat timing of the top leaves them out of the mean too, and
+reads each budget from the register that sign-off reads it from. Every level is timed with a setup uncertainty of 30 ps, a hold
 uncertainty of 8 ps and 5% OCV, and every minimum delay is 0.
 
 ============================================  ===========  ============  ======  ============
@@ -668,6 +671,12 @@ How the layers are chosen:
   power (11.6 mV at 1.25 times), at the partition landings.
 - A partition has 294 VDD landings, 0.24 mA each. V6, up to 1.26 um of M7 to
   the next M8 strap of the net and V7 add about 0.3 mV.
+- A partition's supply pins are its landings: 294 VDD and 280 VSS pieces of
+  its M6 straps, 1.08 um wide, each covering one crossing of a 0.544 um M7
+  strap, with the rest of every strap under the abstract's M6 obstruction.
+  The top can connect nowhere else, the partition's own IR run is fed at the
+  same points, and a tool that draws a block's current from its pins draws it
+  at every landing, as the layout does.
 
 That leaves about 6.7 mV of the share for the spine's own straps below M7 and
 for the SRAMs. On a copy of the routed top with this grid, with each partition

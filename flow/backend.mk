@@ -80,7 +80,7 @@ final: $(subst _,-,$(LAST_ROUTING))
 
 define write_views
 	$(STAGE) --stamp $(VIEWS)/views.stamp --log $(BUILD)/logs/7_views.log $(CHECKED) \
-	  --inputs $(LEVEL_INPUTS) $(BUILD)/6_final.odb flow/load.tcl flow/views.tcl $(call SETTINGS,SYNTHESIS) $(SDC) \
+	  --inputs $(LEVEL_INPUTS) $(BUILD)/6_final.odb flow/load.tcl flow/views.tcl $(call SETTINGS,SYNTHESIS) flow/$(NAME)/settings.tcl\#VIEWS $(SDC) \
 	  --outputs $(VIEWS)/$(NAME).lef $(VIEWS)/$(NAME).v $(foreach corner,SS TT FF,$(VIEWS)/$(NAME)_$(corner).lib) \
 	  -- sh -c 'for corner in SS TT FF; do FLOW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
 endef

@@ -150,3 +150,46 @@ if {[llength $reserved] || $top_grid} {
   close $handle
   puts "Abstract: [llength $reserved] M7 strips kept free, supply pins on M8 and M9: $top_grid"
 }
+
+# SUPPLY PINS AT THE LANDINGS
+# A partition is reached from above only where the top's M7 straps cross its M6 straps,
+# at x = offset + k * pitch (flow/dde_partition/settings.tcl, PDN), and its own IR run is
+# fed at those points alone. Its supply pins are those crossings, so that a level above
+# that draws the partition's current from its pins draws it at every landing. The rest
+# of each strap stays inside the M6 obstruction.
+if {[info exists landing_pin_width]} {
+  set handle [open $lef_path]
+  set text [read $handle]
+  close $handle
+  set half [expr {$landing_pin_width / 2}]
+  foreach {name offset} [list VDD $landing_offset_vdd VSS $landing_offset_vss] {
+    if {![regexp "  PIN $name\n.*?  END $name\n" $text pin]} {
+      error "abstract: no pin $name"
+    }
+    if {![regexp "      LAYER M6 ;\n((?:        RECT \[^\n\]*\n)+)" $pin -> rects]} {
+      error "abstract: pin $name has no M6 straps"
+    }
+    set pieces ""
+    set count 0
+    foreach {- x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $rects] {
+      set strap 0
+      for {set k 0} {$offset + $k * $landing_pitch + $half <= $x1} {incr k} {
+        set x [expr {$offset + $k * $landing_pitch}]
+        if {$x - $half >= $x0} {
+          append pieces "        RECT  [format %.3f [expr {$x - $half}]] $y0 [format %.3f [expr {$x + $half}]] $y1 ;\n"
+          incr strap
+        }
+      }
+      if {!$strap} {
+        error "abstract: the $name strap at y = $y0 um meets no landing"
+      }
+      incr count $strap
+    }
+    set landed [string map [list $rects $pieces] $pin]
+    set text [string map [list $pin $landed] $text]
+    puts "Abstract: $name pins at $count landings"
+  }
+  set handle [open $lef_path w]
+  puts -nonewline $handle $text
+  close $handle
+}

@@ -113,3 +113,9 @@ set eco_delay_buffer BUFx2_ASAP7_75t_L
 # Launching flops of scan hops that sign-off found short of hold at FF.
 set hold_vt_swaps {u_detector.d2_power[0][47]_reg pwr_position[10]_reg}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# VIEWS
+# The top reaches the M6 straps only where its M7 straps cross them (see PDN). The
+# abstract's supply pins are those crossings, each 1.08 um wide, which covers the top's
+# 0.544 um M7 strap, and the rest of every strap stays under the M6 obstruction.
+set landing_pin_width 1.08

@@ -169,3 +169,6 @@ set eco_clock_moves {
 # same footprint, it leaves +14.2 ps at SS and +1.7 ps at FF on the extracted wires.
 set hold_vt_swaps {wire24538}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# VIEWS
+# The top's supply pins are its M8 and M9 straps and bump pads (flow/views.tcl).
