@@ -120,8 +120,9 @@ four-state-fails:
 	python3 tests/four_state/run.py $(call LEVEL_NETLISTS,1_synth) --top $(NAME) --selftest
 
 # The IR maps are drawn from the level's sign-off run; the pictures are committed. At the
-# top the partition's own drop is added to the top's, and the sum at 1.25 times the virus
-# power must stay within the specification's 3% a rail.
+# top the partition's own drop is added to the worse of the top's cells and the top's grid
+# at the partition's landings, and the sum at 1.25 times the virus power must stay within
+# the specification's 3% a rail.
 ir-map:
 	python3 scripts/ir_map.py build/signoff/$(NAME) $(NAME) runs/ir \
 	  $(if $(filter sprat_dde,$(NAME)),--block dde_partition=build/signoff/dde_partition)

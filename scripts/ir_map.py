@@ -224,7 +224,9 @@ def block_instances(results, master):
 def hierarchy(rails, results, blocks):
     """Lines of the levels' sum on each rail, and whether a rail is over."""
     # The command draws a block's current at one node tied to the centres of its supply
-    # pins, where the layout feeds it at every landing. That node is reported, not added.
+    # pins, which are the block's landings, so that node stands for the top's grid at the
+    # landings. The block's cells see that drop and their own; the top's cells see their
+    # own. Both are taken at their worst and the block's own drop is added to the larger.
     skipped = {}
     for master, block_results in blocks:
         for instance in block_instances(results, master):
@@ -242,6 +244,7 @@ def hierarchy(rails, results, blocks):
             raise InputError(f"{results}/ir: no pin of the top's own cells on {rail['net']}")
         top = float(rail["drop"][own].max())
         blocks_drop = 0.0
+        landings = 0.0
         notes = []
         for master, block_results in blocks:
             stem = os.path.basename(rail["script_path"])[:-4]
@@ -249,8 +252,13 @@ def hierarchy(rails, results, blocks):
             if block_rail["net"] != rail["net"] or block_rail["kind"] != rail["kind"]:
                 raise InputError(f"{block_results}/ir/{stem}: rail {block_rail['net']}, the top's is {rail['net']}")
             blocks_drop = max(blocks_drop, float(block_rail["drop"][block_rail["worst"]]))
-            one_node = [rail["drop"][index] for index, name in enumerate(names) if skipped.get(name) == master]
-            notes.append(f"{master} as the command draws it, at one node: up to {max(one_node) * 1e3:.2f} mV, not added")
+            one_node = [float(rail["drop"][index]) for index, name in enumerate(names) if skipped.get(name) == master]
+            if not one_node:
+                raise InputError(f"{results}/ir: no pin of {master} on {rail['net']}")
+            landings = max(landings, max(one_node))
+            notes.append(f"{master} at its landings, as the command draws it: up to {max(one_node) * 1e3:.3f} mV; "
+                         f"top's own cells up to {top * 1e3:.3f} mV")
+        top = max(top, landings)
         total = top + blocks_drop
         percent = total * POWER_SCALE / rail["supply"] * 100
         failed = percent > HIERARCHY_PCT
@@ -505,9 +513,9 @@ def run(results, name, outdir, config_path, blocks=()):
 
 # SELF-TEST
 
-def write_case(root, name, damage=None, block=None, peak=0.004):
+def write_case(root, name, damage=None, block=None, peak=0.004, block_drop=0.002):
     """A small run of two rails; damage names what is broken in it, and block an instance
-    of a hardened block, whose one pin node drops 50 mV."""
+    of a hardened block, whose one pin node drops block_drop volts."""
     for folder in ("ir", "layout", "power", "signoff"):
         os.makedirs(os.path.join(root, folder), exist_ok=True)
     with open(os.path.join(root, "signoff", f"{name}.toml"), "w") as handle:
@@ -531,8 +539,8 @@ def write_case(root, name, damage=None, block=None, peak=0.004):
             volts = level - drop if level else drop
             rows.append(f"cell_{index},{net},M1,{x:.4f},{y:.4f},{volts:.6f}")
         if block:
-            worst = 0.05
-            rows.append(f"u_block,{net},M1,20.0,10.0,{level - worst if level else worst:.6f}")
+            worst = max(worst, block_drop)
+            rows.append(f"u_block,{net},M1,20.0,10.0,{level - block_drop if level else block_drop:.6f}")
         if damage == "unparsed" and net == "VDD":
             rows.insert(200, "cell_x,VDD,M1,12.0,not-a-number,0.62")
         text = "\n".join(rows) + "\n"
@@ -562,17 +570,20 @@ def selftest(work):
         ("layout", "no UNITS and rectangular DIEAREA", False),
     ]
     # The levels' sum: 4 mV at the top and 4 mV in the block pass, 4 mV and 12 mV do not
-    # (20 mV at 1.25 times, 3.2%), and a block without its run fails.
+    # (20 mV at 1.25 times, 3.2%), a block whose landings drop 12 mV at the top with 4 mV
+    # of its own does not either, and a block without its run fails.
     cases += [
         ("levels", "VDD      3.984     3.984    7.968    1.581       3 pass", True),
         ("levels over", "over 3% on a rail", False),
+        ("levels landings over", "over 3% on a rail", False),
         ("levels without the block's run", "missing", False),
     ]
     failed = 0
     for damage, message, passes in cases:
         root = tempfile.mkdtemp(prefix=f"ir_{(damage or 'good').replace(' ', '_')}_", dir=work)
         levels = damage is not None and damage.startswith("levels")
-        write_case(root, "test", None if levels else damage, block="blk" if levels else None)
+        write_case(root, "test", None if levels else damage, block="blk" if levels else None,
+                   block_drop=0.012 if damage == "levels landings over" else 0.002)
         command = [sys.executable, os.path.abspath(__file__), root, "test", os.path.join(root, "out"),
                    "--config", os.path.join(root, "signoff", "test.toml")]
         if levels:
