@@ -399,13 +399,15 @@ LEF, its rule deck on small test cells and a resistor model of M7 to M9.
        3% at 1.25 times is 2.4% at the virus power, and drop is linear in the
        current. The plan says so.
      - Sign-off ``ir`` of the top, and ``make ir-map``, which scales the sum of
-       both levels by 1.25 against 3%.
+       both levels by 1.25 against 3%: both ran and passed in top run 14
+       (0.80% and 0.96%; 1.94% and 2.05% at 1.25 times).
    * - The mesh term takes the whole 48.7 um pad column at bump voltage; with
        only the 16 um pad as the source the term is 4.9 mV, not 2.4 mV.
      - serious
      - The estimate in the plan is marked optimistic; the figure that counts
        is the sign-off run's, whose sources are the pads' straps only.
-     - Sign-off ``ir`` of the top on the new grid.
+     - Sign-off ``ir`` of the top on the new grid: ran and passed in top run
+       14, fed at the pads' straps only (0.80% and 0.96% against 1.5%).
    * - The die corners lie 69 um from the nearest bump of one net, over
        partitions at full density. A resistor model gives 11.6 mV on VDD at
        the north-east corner and 9.7 mV on VSS at the south-west corner at
@@ -413,10 +415,13 @@ LEF, its rule deck on small test cells and a resistor model of M7 to M9.
        cell does not show.
      - serious
      - Open. The bump map's phase is a given of the package; the drop at the
-       landings must be added to the partition's own drop, which the
-       command's one-node model of a partition cannot show.
-     - Open item in ``signoff/pending`` (``sprat_dde:ir:*``); a check of the
-       landing voltages is not yet written.
+       landings must be added to the partition's own drop. Since top run 14
+       the partition's supply pins are its landings, the command ties them
+       to one node, and ``make ir-map`` adds that node's drop (2.2 and
+       2.3 mV) to the partition's own; a single landing far from the bumps
+       is still not seen apart from the others.
+     - ``make ir-map`` (passes); the voltage at single landings is not
+       checked, which the README lists.
    * - The V6 arrays at the landings break the deck's rule V6.M7.AUX.2, and
        every V7 breaks V7.M8.AUX.2, even the kit's own via.
      - minor

@@ -102,8 +102,10 @@ M1, M2        cell rails
 Each partition takes its supply where the top's M7 straps land on its own M6
 straps, at x = 2.7 + 10.8k um (VDD) and 8.1 + 10.8k um (VSS) in the
 partition's coordinates. A partition and its channel are 21 strap periods
-wide, so every copy meets the same landings. The partitions have no supply
-pins of their own at the chip level.
+wide, so every copy meets the same landings. In the partition's abstract the
+supply pins are these landings, 1.08 um pieces of its M6 straps (294 VDD and
+280 VSS), and the rest of each strap lies under the M6 obstruction. The
+partitions have no supply pins of their own at the chip level.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -112,14 +114,16 @@ Power and IR drop
 figure                      partition       top             run
 ==========================  ==============  ==============  =====================
 power at SS, workload       45.1 mW each    231.3 mW        partition run 13,
-                                            in all          top run 13
+                                            in all          top run 14
 IR drop limit at virus      0.9%            1.5%            the specification
 power, per rail
-IR drop, VDD (estimate)     0.75%           1.27%           partition run 13,
-                                                            top run 13
-IR drop, VSS (estimate)     0.68%           1.07%           partition run 13,
-                                                            top run 13
-both levels at 1.25 times   2.53% VDD, 2.19% VSS            top run 13,
+IR drop, VDD (estimate)     0.75%           0.80%           partition run 13,
+                                                            top run 14
+IR drop, VSS (estimate)     0.68%           0.96%           partition run 13,
+                                                            top run 14
+top's grid at the           --              0.35% VDD,      top run 14
+partition landings                          0.37% VSS
+both levels at 1.25 times   1.94% VDD, 2.05% VSS            top run 14,
 virus power, limit 3%                                       ``make ir-map``
 ==========================  ==============  ==============  =====================
 
@@ -129,14 +133,14 @@ their drops add. The top's share is counted from the bump pads, each fed at
 the centre of every M9 strap under it, so the drop in the package, the bumps
 and the chip's own grid is not included and must be budgeted by the chip. The
 SRAMs have no power model, so their power is the specification's figure and
-every IR figure is an estimate. The top's figures are those of its own
-cells and SRAMs from ``make ir-map``. The sign-off command draws each
-partition's current at one node of its supply pins, where the layout feeds it
-at every M7 landing, so it reads 2.67% on VDD and 5.00% on VSS at the top, an
-open item of the command (a ``tool:`` row); ``make ir-map`` adds the
-partition's own drop to the top's instead. The drop in the top's grid at the landings over the partitions
-near the die corners, which lie 69 um from the nearest bump of one net, is
-not yet checked.
+every IR figure is an estimate. The sign-off command draws each partition's
+current at one node tied to its supply pins, which are its landings, so the
+top's figure includes the partitions' currents entering at every landing;
+the node's own drop stands for the top's grid at the landings. ``make
+ir-map`` adds the partition's own drop to the worse of the top's cells and
+those landings. The drop at single landings near the die corners, which lie
+69 um from the nearest bump of one net, is not seen apart from the others
+and is not yet checked.
 
 At 231.2 mW and 0.63 V the block draws about 370 mA, some 14 mA a bump on
 average. We have not checked current density, since the kit's technology LEF
@@ -219,12 +223,14 @@ uncertainty is 30 ps and hold 8 ps, with 5% OCV.
      - asynchronous, bounded at 1 ns to the synchronizers
 
 The block's registers at these ports lie within 23.4 ps of the mean arrival
-(``port_skew`` of top run 13's sign-off run, against 50 ps). The mean is the
-sign-off's, over the top's own registers, with each partition timed by its
-views; with the partitions' registers counted as well (the project's flat
-timing) the reference register arrives 9.3 ps earlier at FF, and hold at
-``scan_in[43]`` in shift mode reads -8.4 ps instead of +0.9 ps. The chip
-should launch ``scan_in`` no earlier than the sign-off's reference.
+(``port_skew`` of top run 14's sign-off run, against 50 ps). The mean is over
+the top's own registers, as the specification's Port budgets define it: the
+partitions' registers lie inside their blocks and count in the partitions'
+budgets. Sign-off and the project's flat timing both read it so. Counted with
+the partitions' registers, the reference register would arrive 9.3 ps
+earlier at FF, and hold at ``scan_in[43]`` in shift mode would read -8.4 ps
+instead of +0.9 ps; the chip should launch ``scan_in`` no earlier than the
+reference above.
 
 Resets
 ------
@@ -330,27 +336,22 @@ Open items
 These stand in the sign-off pending list or in the project's own checks.
 Each one can change the views.
 
-- IR drop at the top as the sign-off command reads it: 2.67% on VDD and 5.00%
-  on VSS against 1.5%, with each partition's current drawn at one node (a
-  ``tool:`` row). The project's map, with the partition's own drop added to
-  the top's, reads 2.53% and 2.19% at 1.25 times the virus power against 3%.
-  The top's grid voltage at the partition landings near the die corners has
-  not been checked.
-- Flat timing of the top (both netlists and every copy's parasitics) misses
-  hold by 8.4 ps at FF in shift mode at ``scan_in[43]``, where sign-off reads
-  +0.9 ps, because the port reference register differs (see Port budgets);
-  at SS in shift mode the same input reads +1.9 ps. Setup in both modes and
-  hold in function agree with sign-off within 0.1 ps.
+- The top's grid voltage at single partition landings near the die corners
+  has not been checked: the sign-off command ties each partition's landings
+  to one node (2.2 mV on VDD, 2.3 mV on VSS at the virus power in top run
+  14), and the design review's resistor model puts up to 9.3 mV at the
+  farthest landings.
 - The partition's timing views are up to 27 ps optimistic at SS at its ports
   against its flat netlist, since the timing model carries no OCV derate in
   its setup and hold arcs; the top was signed off on these views, and the
   flat timing above is the authority at the partition ports.
 - The top's timing models against its flat netlist (``make view-check``,
-  top run 13): early clock-to-output on ``m_axis_tdata`` is up to 209.6 ps
-  later in the model at SS (129.8 ps at FF), since each arc has one table for
-  the early and the late path and these outputs have short and long paths;
-  input setup and hold are up to 53 and 31 ps short at SS, the 5% derates
-  that the model leaves out of its constraints. Time hold at the outputs, and
+  top runs 13 and 14): early clock-to-output on ``m_axis_tdata`` is up to
+  209.6 ps later in the model at SS (129.8 ps at FF), since each arc has one
+  table for the early and the late path and these outputs have short and
+  long paths; input setup and hold are up to 53 and 31 ps short at SS, the
+  5% derates that the model leaves out of its constraints, and at the chain
+  inputs in shift mode, which the models do not cover, 64 and 54 ps. Time hold at the outputs, and
   the input margins, on the netlist and parasitics, not on the models.
 - The own clock-tree check reads 131.4 ps of register skew at SS at the top
   against its 60 ps, and three SRAMs 33 to 35 ps after the register mean
