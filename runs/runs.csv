@@ -29,3 +29,5 @@ run,level,stage,synth_cells,placed_cells,utilization,wns_ps,tns_ps,worst_slack_p
 13,sprat_dde,route,38103,,,0,0,18.7,-37.7,0,0,,447.552 x 279.720,18_top_incremental_eco.rst
 13,sprat_dde,final,38103,57890,,0,0,7.1,0.9,0,0,8484,447.552 x 279.720,18_top_incremental_eco.rst
 14,sprat_dde,final,38103,57890,,0,0,7.1,0.9,0,0,8484,447.552 x 279.720,19_partition_landing_pins.rst
+14,dde_partition,final,20192,23433,0.544,0,0,58.4,5.5,0,0,3094,220.752 x 75.060,20_clean_signoff.rst
+15,sprat_dde,final,38103,57890,,0,0,7.1,0.9,0,0,8484,447.552 x 279.720,20_clean_signoff.rst

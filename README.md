@@ -11,10 +11,13 @@ of a hardened partition (`dde_partition`) and 46 SRAM macros.
 
 ![routed top level](runs/sprat_dde_routed.png)
 
-**Release 1.1** is the design and flow of commit `88a98ae`; the records and
-this README land on top of it. Both levels are **signed off**: partition run
-13, signed off again at `159555b`, gives `SIGNOFF PASS` (29 checks), and top
-run 14 gives `SIGNOFF PASS` (30 checks; `runs/19_partition_landing_pins.rst`).
+**Release 1.1** is the design and flow of commit `88a98ae` (local tag
+`release-1.1`); the records and this README land on top of it. Both levels
+are **signed off**: `make signoff` in one invocation from a clean checkout of
+that commit rebuilt both levels and gave `SIGNOFF PASS` for the partition (29
+checks) and the top (30 checks) in 3.1 hours (`runs/20_clean_signoff.rst`).
+Its layouts are byte-identical to those of top run 14 in the working build
+(`runs/19_partition_landing_pins.rst`), whose figures the tables give.
 Release 1.0 (commit `8839e1f`) had the top open on the sign-off command's IR
 reading, since the partition's abstract gave each supply strap as one pin and
 the command drew a partition's current from the middle of its straps. The
@@ -146,10 +149,6 @@ Open (each in `signoff/pending` with its figure and cause):
   ties each partition's landings to one node, whose drop (2.2 mV on VDD, 2.3
   mV on VSS) the IR map adds; a landing far from the bumps is not seen
   alone.
-- Not run: `make signoff` in one invocation at the release commit. Its steps
-  ran by hand from an empty build, the partition's flow and the top's
-  synthesis side by side (`runs/18_top_incremental_eco.rst`); the last such
-  invocation, at `e8f0a93`, took 4.6 hours.
 - The flow's three ECO scripts share their endpoint listing (eight lines
   each), which a shared procedure would replace; changing them reruns both
   levels' ECO stages, so it waits for the next pass.
@@ -182,10 +181,10 @@ synthesis of the top, `signoff run --early` on every level and the floorplan
 check with its run on a spoiled database. `make signoff` builds both levels to
 GDS from a clean checkout and runs the full sign-off and every own check; it
 takes hours and runs outside CI. It ran in one invocation from a clean
-checkout at `e8f0a93` in 4.6 hours (`runs/17_clean_signoff.rst`). The figures
-in the tables come from partition run 13 and top run 13, whose stages are
-those of `make signoff`, run by hand from an empty build with the partition's
-flow and the top's synthesis side by side (`runs/18_top_incremental_eco.rst`).
+checkout at `88a98ae` in 3.1 hours, with 10 steps passing and the three own
+checks above failing (`runs/20_clean_signoff.rst`). The figures in the tables
+come from partition run 13 and top run 14, whose stages are those of `make
+signoff` and which that invocation repeated byte for byte.
 The top is signed off after the partition's sign-off run has finished, since
 the top's power check takes each partition's power from that run's folder.
 Single stages: `make place|cts|route|final
