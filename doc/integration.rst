@@ -286,7 +286,7 @@ Views
 ``make signoff``: the final databases of both levels and the parasitics of
 their sign-off runs. It writes the timing models, abstracts, netlists and
 mode constraints of both levels from their final databases, copies the rest
-and checks that each of the 24 pieces is present and not empty. It runs no
+and checks that each of the 30 pieces is present and not empty. It runs no
 earlier stage of the flow, so ``make signoff`` must have run first. With the
 final databases in place it took 14 minutes on three cores, most of it in
 the top's seven OpenROAD sessions, and gave 830 MB.
@@ -299,7 +299,11 @@ file                               contents
                                    obstructions on M1 to M6, M7 between the reserved
                                    strips
 ``sprat_dde_SS.lib``,              timing models at SS, TT and FF, each written in its
-``_TT.lib``, ``_FF.lib``           own session without a driving cell on the inputs
+``_TT.lib``, ``_FF.lib``           own session without a driving cell on the inputs:
+                                   setup and hold checks and the latest
+                                   clock-to-output
+``sprat_dde_SS_early.lib``, ...    the same models with the earliest clock-to-output,
+                                   to be read with ``read_liberty -min``
 ``sprat_dde.v``                    gate-level netlist, without fill and tap cells
 ``sprat_dde_SS.spef``, ...         parasitics of the sign-off run, one file a corner
 ``sprat_dde.func.sdc``,            each mode's constraints as OpenSTA reads them on the
@@ -322,7 +326,23 @@ Notes on the views:
 - The timing models are written from the func constraints with their
   driving cell ignored, which would otherwise be counted into every arc. A
   trial FF model written with it had setup and clock-to-output arcs 15 to 18
-  ps longer. The models do not cover the shift mode.
+  ps longer. The inputs take the slew that the driving cell gives, without
+  its delay.
+- ``write_timing_model`` gives each clock-to-output arc the table of the
+  latest path and leaves the 5% derates out of its setup and hold checks.
+  The flow therefore writes every check again from the level's own derated
+  paths, and every clock-to-output table from the latest and the earliest
+  arrival at each load of the table, the earliest in the ``_early`` model.
+  Delays are divided by the derate that the level above applies, so that
+  with the specification's 5% OCV it sees the level's own derated arrivals.
+  The checks carry no clock uncertainty, which the level above adds.
+- A timer that reads only the late model takes its clock-to-output for hold
+  too, which is later than the level's earliest path. The sign-off command
+  reads one Liberty file a corner, so the top is signed off on the
+  partition's late models, and flat timing covers hold at the partition's
+  outputs.
+- The models time the scan inputs and the scan enable as well, each against
+  every clock, so that the level above can time its shift mode through them.
 - The mode constraints are written by OpenSTA and carry no comments. The
   reason for every timing exception stands in the project's constraint files,
   of which they are a resolved copy.

@@ -50,7 +50,10 @@ foreach lib [concat [kit_libs $cell_flavours $corner] $macro_libs] {
   }
   read_liberty $lib
 }
-if {$level eq "view"} {
+if {$level eq "view" && $::env(FLAT_VIEW_EARLY_LIB) ne ""} {
+  read_liberty -max $::env(FLAT_VIEW_LIB)
+  read_liberty -min $::env(FLAT_VIEW_EARLY_LIB)
+} elseif {$level eq "view"} {
   read_liberty $::env(FLAT_VIEW_LIB)
 }
 

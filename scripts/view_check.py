@@ -114,6 +114,8 @@ def main():
     parser.add_argument("--partition-netlist", help="for the top: the partition's netlist, timed in each copy")
     parser.add_argument("--partition-spef", action="append", metavar="CORNER=PATH")
     parser.add_argument("--view", action="append", metavar="CORNER=PATH", required=True, help="the level's Liberty view")
+    parser.add_argument("--early-view", action="append", metavar="CORNER=PATH",
+                        help="the view of the earliest paths, read for min delays")
     parser.add_argument("--sdc", action="append", metavar="MODE=PATH",
                         help="the level's constraints (default constraints/LEVEL.MODE.sdc for func and shift)")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
@@ -126,6 +128,7 @@ def main():
     spefs = flat_timing.pairs(args.spef, "--spef")
     partition_spefs = flat_timing.pairs(args.partition_spef, "--partition-spef")
     views = flat_timing.pairs(args.view, "--view")
+    early_views = flat_timing.pairs(args.early_view, "--early-view")
     modes = flat_timing.pairs(args.sdc, "--sdc") or {mode: f"constraints/{args.level}.{mode}.sdc"
                                                      for mode in ("func", "shift")}
     os.makedirs(args.out, exist_ok=True)
@@ -135,7 +138,8 @@ def main():
     netlists = [args.netlist] + ([args.partition_netlist or ""] if top else [])
     failures += [f"netlist {path or '(none)'} is missing" for path in netlists if not os.path.isfile(path)]
     for corner in args.corners:
-        for what, table in [("SPEF", spefs), ("view", views)] + ([("partition SPEF", partition_spefs)] if top else []):
+        tables = [("SPEF", spefs), ("view", views)] + ([("early view", early_views)] if early_views else [])
+        for what, table in tables + ([("partition SPEF", partition_spefs)] if top else []):
             if not os.path.isfile(table.get(corner, "")):
                 failures.append(f"{what} for {corner} is missing: {table.get(corner, '(none)')}")
     failures += flat_timing.liberty_copies(args.corners, os.path.join(args.out, "liberty"))
@@ -167,8 +171,8 @@ def main():
             else:
                 netlist_files = {"top_netlist": "", "top_spef": "",
                                  "partition_netlist": args.netlist, "partition_spef": spefs[corner]}
-            view_files = {"view_lib": views[corner], "view_netlist": wrapper, "view_top": f"{args.level}_view",
-                          "port_clock": "source"}
+            view_files = {"view_lib": views[corner], "view_early_lib": early_views.get(corner, ""),
+                          "view_netlist": wrapper, "view_top": f"{args.level}_view", "port_clock": "source"}
             netlist_files["port_clock"] = "source"
             for mode, sdc in modes.items():
                 jobs.append(("flat" if top else "partition", mode, corner, sdc, netlist_files))
