@@ -423,10 +423,7 @@ case on those ports.
 The top times each partition through the partition's timing view. At every
 port the view must give the setup and hold requirement of an input, and the
 clock-to-output of an output, within 5 ps of the partition's netlist, in both
-modes at SS and FF. A view is a pair of Liberty models a corner: the late
-model gives the checks and the latest clock-to-output, and the early model,
-read for min delays, the earliest. The sign-off command reads the late model
-alone, so flat timing is the check of hold at the partition's outputs. The 5 ps is what the hold uncertainty of 8 ps leaves after
+modes at SS and FF. The 5 ps is what the hold uncertainty of 8 ps leaves after
 the 2.6 to 2.8 ps by which hold inside a partition moves between the
 partition timed alone and the flat top.
 

@@ -22,7 +22,8 @@ def pieces(level):
     }
     for corner in CORNERS:
         found[f"{level}_{corner}.lib"] = ("text", f'cell ("{level}")')
-        found[f"{level}_{corner}_early.lib"] = ("text", f'library ({level}_{corner}_early)')
+        if level == TOP:
+            found[f"{level}_{corner}_early.lib"] = ("text", f'library ({level}_{corner}_early)')
         found[f"{level}_{corner}.spef"] = ("text", f'*DESIGN "{level}"')
     for mode in MODES:
         found[f"{level}.{mode}.sdc"] = ("text", "create_clock")

@@ -171,4 +171,8 @@ set hold_vt_swaps {wire24538}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # VIEWS
-# The top's supply pins are its M8 and M9 straps and bump pads (flow/views.tcl).
+# The top's supply pins are its M8 and M9 straps and bump pads (flow/views.tcl). Its
+# timing views get checks and early tables from its own paths (flow/view_tables.tcl).
+# The partition's stay as write_timing_model writes them, since the top is signed off on
+# those (runs/21_view_tables.rst).
+set view_tables 1
