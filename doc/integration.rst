@@ -286,7 +286,7 @@ Views
 ``make signoff``: the final databases of both levels and the parasitics of
 their sign-off runs. It writes the timing models, abstracts, netlists and
 mode constraints of both levels from their final databases, copies the rest
-and checks that each of the 30 pieces is present and not empty. It runs no
+and checks that each of the 27 pieces is present and not empty. It runs no
 earlier stage of the flow, so ``make signoff`` must have run first. With the
 final databases in place it took 14 minutes on three cores, most of it in
 the top's seven OpenROAD sessions, and gave 830 MB.
@@ -326,23 +326,23 @@ Notes on the views:
 - The timing models are written from the func constraints with their
   driving cell ignored, which would otherwise be counted into every arc. A
   trial FF model written with it had setup and clock-to-output arcs 15 to 18
-  ps longer. The inputs take the slew that the driving cell gives, without
-  its delay.
+  ps longer.
 - ``write_timing_model`` gives each clock-to-output arc the table of the
   latest path and leaves the 5% derates out of its setup and hold checks.
-  The flow therefore writes every check again from the level's own derated
-  paths, and every clock-to-output table from the latest and the earliest
-  arrival at each load of the table, the earliest in the ``_early`` model.
-  Delays are divided by the derate that the level above applies, so that
-  with the specification's 5% OCV it sees the level's own derated arrivals.
-  The checks carry no clock uncertainty, which the level above adds.
+  For the top's models the flow therefore writes every check again from the
+  top's own derated paths, and every clock-to-output table from the latest
+  and the earliest arrival at each load of the table, the earliest in the
+  ``_early`` model. Delays are divided by the derate that the level above
+  applies, so that with the specification's 5% OCV it sees the top's own
+  derated arrivals. The checks carry no clock uncertainty, which the level
+  above adds, and the inputs are timed at the slew of the constraints'
+  driving cell, without its delay. The scan inputs and the scan enable are
+  timed against every clock, so that the chip can time shift mode through
+  the models.
 - A timer that reads only the late model takes its clock-to-output for hold
-  too, which is later than the level's earliest path. The sign-off command
-  reads one Liberty file a corner, so the top is signed off on the
-  partition's late models, and flat timing covers hold at the partition's
-  outputs.
-- The models time the scan inputs and the scan enable as well, each against
-  every clock, so that the level above can time its shift mode through them.
+  too, which is later than the top's earliest path.
+- The partition's models are left as ``write_timing_model`` writes them,
+  since the top is signed off on them (see open items).
 - The mode constraints are written by OpenSTA and carry no comments. The
   reason for every timing exception stands in the project's constraint files,
   of which they are a resolved copy.
@@ -361,18 +361,22 @@ Each one can change the views.
   to one node (2.2 mV on VDD, 2.3 mV on VSS at the virus power in top run
   14), and the design review's resistor model puts up to 9.3 mV at the
   farthest landings.
-- The partition's timing views are up to 27 ps optimistic at SS at its ports
-  against its flat netlist, since the timing model carries no OCV derate in
-  its setup and hold arcs; the top was signed off on these views, and the
-  flat timing above is the authority at the partition ports.
-- The top's timing models against its flat netlist (``make view-check``,
-  top runs 13 and 14): early clock-to-output on ``m_axis_tdata`` is up to
-  209.6 ps later in the model at SS (129.8 ps at FF), since each arc has one
-  table for the early and the late path and these outputs have short and
-  long paths; input setup and hold are up to 53 and 31 ps short at SS, the
-  5% derates that the model leaves out of its constraints, and at the chain
-  inputs in shift mode, which the models do not cover, 64 and 54 ps. Time hold at the outputs, and
-  the input margins, on the netlist and parasitics, not on the models.
+- The partition's timing views are up to 27.9 ps optimistic at SS at its
+  ports against its flat netlist, since the timing model carries no OCV
+  derate in its setup and hold arcs; the top was signed off on these views,
+  and the flat timing above is the authority at the partition ports. Views
+  with the top's tables agreed within 3.6 ps, but the top rebuilt on them
+  has not yet closed (run record 21).
+- The top's timing models against its flat netlist (``make view-check``):
+  up to 53.4 ps on the reset inputs, whose arcs stand as
+  ``write_timing_model`` gives them since their paths are under
+  ``set_max_delay``; 44.6 ps on the chain inputs in shift mode and 35.8 ps on
+  the chain outputs' earliest clock-to-output; 12 to 16 ps at SS on the other
+  ``clk`` ports. The last offset is the same at every such port, and we take
+  it to come from the model's ``clk`` pin, which loads the driving cell with
+  one lumped 51 fF where the netlist's clock net shields its load; the
+  ``reg_`` ports, on a light clock pin, agree within 2.5 ps. Time the chain
+  ports and the resets on the netlist and parasitics, not on the models.
 - The own clock-tree check reads 131.4 ps of register skew at SS at the top
   against its 60 ps, and three SRAMs 33 to 35 ps after the register mean
   against its 30 ps; the specification's clock slew and port-register skew

@@ -83,9 +83,9 @@ run 14; every `-fails` run failed as it should.
 | four-state, control outputs after reset | `make four-state` | pass | pass |
 | IR map per rail (estimate); at the top both levels at 1.25 times the virus power against 3% a rail | `make ir-map` | 0.75% VDD, 0.68% VSS | 1.94% VDD, 2.05% VSS: pass (the partition's own drop on the worse of the top's cells and the partitions' landings) |
 | flat timing, both modes, SS and FF | `make flat-timing` | | pass: setup +7.1 ps, hold +8.2 ps (SS) and +0.9 ps (FF, shift, `scan_in[43]`), as sign-off, with the port budgets read from the top's own registers; partition hold inside the flat top as alone (23.1 ps SS, 5.5 ps FF) |
-| timing views against the netlist, by port group | `make view-check` | fails: up to 27 ps at SS (`runs/14_view_against_flat.rst`) | fails: early clock-to-output 209.6 ps later in the view at SS on `m_axis_tdata`, input setup 53.4 ps short |
+| timing views against the netlist, by port group | `make view-check` | fails: up to 27.9 ps at SS (`runs/14_view_against_flat.rst`; 3.6 ps with the tables of `runs/21_view_tables.rst`, not kept) | fails: 53.4 ps on the reset inputs (arcs under `set_max_delay`, as the model gives them), 44.6 ps (chain inputs, shift), 35.8 ps (early clock-to-output, chain outputs), 12 to 16 ps at SS on the `clk` ports, `reg_` ports within 2.5 ps; was 209.6 ps |
 | pass latency, chirp refill, clock gates | `make own-checks` | 7 cycles, 8,410 cycles, pass | |
-| hand-off views present and matching the sign-off netlists | `make check-handoff` | | 24 pieces, both levels |
+| hand-off views present and matching the sign-off netlists | `make check-handoff` | | 27 pieces, both levels |
 
 ## Status
 
@@ -127,19 +127,33 @@ Open (each in `signoff/pending` with its figure and cause):
 - The own clock-tree check at the top: `clk` register skew of 131.4 ps at SS
   and 114.3 ps at FF against the check's 60 ps, and three SRAMs 33 to 35 ps
   after the register mean against its 30 ps. These are the project's own
-  limits, not the specification's; hold and port-register skew pass.
-- The partition's timing views differ from its flat netlist by up to 27 ps at
-  SS at its ports, since the timing model carries no OCV derate in its setup
-  and hold arcs and one table for early and late paths
+  limits, not the specification's; hold and port-register skew pass. Each
+  collector stage's gated group spans 150 um, and its level buffers reach
+  the far leaves over 80 um of one wire, 70 to 90 ps after the near ones.
+  Two clock tree trials (buffers every 30 um, a buffer at a net's far loads)
+  left the estimated skew at 125 ps; cloning the gates beside their far
+  registers is the next step (`runs/21_view_tables.rst`).
+- The partition's timing views differ from its flat netlist by up to 27.9 ps
+  at SS at its ports, since the timing model carries no OCV derate in its
+  setup and hold arcs and one table for early and late paths
   (`runs/14_view_against_flat.rst`); flat timing is the authority there.
-- The top's timing views against its flat netlist (`make view-check`): over
-  the 5 ps tolerance in every port group. Early clock-to-output on
-  `m_axis_tdata` is up to 209.6 ps later in the view at SS, since each arc of
-  the timing model has one table for the early and the late path and these
-  outputs have short and long paths; input setup and hold are up to 53 and
-  31 ps short at SS, the 5% derates that the model leaves out. Chip
-  integration must time hold at the outputs, and the input margins, on the
-  hand-off's netlist and parasitics, not on the models.
+  Views with checks and early tables from the partition's own paths agreed
+  within 3.6 ps, but the top rebuilt on them missed sign-off twice (top runs
+  16 and 17: setup -14.9 ps against the command's port reference, clock slew
+  94.8 ps at TT, then hold -12.5 ps at FF after splitting wide leaves), so the
+  partition keeps the views of top run 14 (`runs/21_view_tables.rst`).
+- The top's timing views against its flat netlist (`make view-check`). The
+  flow now writes the top's checks and clock-to-output tables from its own
+  derated paths, with an early model a corner for min delays, which took the
+  worst difference from 209.6 ps to 53.4 ps (`runs/21_view_tables.rst`). Still
+  over the 5 ps tolerance: the reset inputs (53.4 ps), whose paths are under
+  `set_max_delay` and keep the model's arcs; the chain inputs in shift (44.6
+  ps) and the chain outputs' early clock-to-output (35.8 ps); and every `clk`
+  port by 12 to 16 ps at SS, an offset that we take to come from the model's
+  `clk` pin, one lumped 51 fF for the driving cell where the netlist's clock
+  net shields its load (the `reg_` ports agree within 2.5 ps). Chip
+  integration should time the chain ports and the resets on the hand-off's
+  netlist and parasitics.
 - The virus workload accesses the transform banks in 0.757 of the cycles of
   its frames and has no transform pass in a quarter of its run
   (`runs/ir/virus_workload.rst`); sign-off counts every SRAM at one access a
@@ -192,8 +206,9 @@ NAME=dde_partition|sprat_dde`; each stage is redone only when the content of
 its inputs changes.
 
 `make handoff` then writes the views for chip integration to `build/handoff` from
-what `make signoff` left: GDS, LEF abstract, Liberty at SS, TT and FF, netlist,
-SPEF and the constraints of each mode for the top, and the same with the routed
+what `make signoff` left: GDS, LEF abstract, Liberty at SS, TT and FF (for the
+top with an early model a corner, read with `read_liberty -min`), netlist, SPEF
+and the constraints of each mode for the top, and the same with the routed
 database for the partition. The Sprat-DDE integration notes give
 the pins, the M7 reservation, the supply, clocks, budgets, resets and scan.
 
