@@ -24,6 +24,12 @@ the command drew a partition's current from the middle of its straps. The
 abstract's supply pins are now the partition's landings, where the layout
 feeds it, and the command reads 0.80% on VDD and 0.96% on VSS against 1.5%.
 
+Since the release, the top's timing views carry setup and hold checks and
+clock-to-output tables from its own derated paths, with an early model a
+corner for min delays (`runs/21_view_tables.rst`). The layouts, netlists and
+sign-off of both levels are unchanged, and every stage of both levels still
+matches the committed flow.
+
 Setup, hold, clock slew, port-register skew, slew, IR drop, DRC, LVS and the
 gate-level simulations pass at both levels. Three of the project's own
 checks still fail and are listed below with their causes: the top's register
