@@ -339,6 +339,14 @@ Notes on the views:
   driving cell, without its delay. The scan inputs and the scan enable are
   timed against every clock, so that the chip can time shift mode through
   the models.
+- The resets' paths are under ``set_max_delay -ignore_clock_latency`` from
+  the port, which the mode constraints keep. Their setup values are the
+  checks' own margins plus the paths' delays, so the same bound read on the
+  model gives the netlist's slack (within 0.02 ps in the view check).
+- The mode constraints name the register that the port delays count from,
+  picked as sign-off picks it, on the extracted wires:
+  ``u_dedisperser.u_tree.entry_a[0]_reg`` for ``clk`` and
+  ``reg_rdata[31]_reg`` for ``reg_clk`` at SS.
 - A timer that reads only the late model takes its clock-to-output for hold
   too, which is later than the top's earliest path.
 - The partition's models are left as ``write_timing_model`` writes them,
@@ -368,15 +376,17 @@ Each one can change the views.
   with the top's tables agreed within 3.6 ps, but the top rebuilt on them
   has not yet closed (run record 21).
 - The top's timing models against its flat netlist (``make view-check``):
-  up to 53.4 ps on the reset inputs, whose arcs stand as
-  ``write_timing_model`` gives them since their paths are under
-  ``set_max_delay``; 44.6 ps on the chain inputs in shift mode and 35.8 ps on
-  the chain outputs' earliest clock-to-output; 12 to 16 ps at SS on the other
-  ``clk`` ports. The last offset is the same at every such port, and we take
-  it to come from the model's ``clk`` pin, which loads the driving cell with
-  one lumped 51 fF where the netlist's clock net shields its load; the
-  ``reg_`` ports, on a light clock pin, agree within 2.5 ps. Time the chain
-  ports and the resets on the netlist and parasitics, not on the models.
+  44.6 ps on the chain inputs in shift mode and 35.8 ps on the chain
+  outputs' earliest clock-to-output, on paths through the partitions, which
+  the top's views are timed through the partition's own views (run record
+  22); 12 to 16 ps at SS and 7 to 8 ps at FF on the other ``clk`` ports,
+  the same at every such port. Two runs of the check traced the last to the
+  check's driving cell, which loads the model's ``clk`` pin with one lumped
+  51.2 fF where the netlist's clock port net shields its load, and to the
+  clock's slew at the root buffer, which the models' scalar checks can't
+  follow; a buffer at the clock port would remove both. The resets agree
+  within 0.02 ps and the ``reg_`` ports within 2.5 ps. Time the chain ports
+  on the netlist and parasitics, not on the models.
 - The own clock-tree check reads 131.4 ps of register skew at SS at the top
   against its 60 ps, and three SRAMs 33 to 35 ps after the register mean
   against its 30 ps; the specification's clock slew and port-register skew
