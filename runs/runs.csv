@@ -34,3 +34,5 @@ run,level,stage,synth_cells,placed_cells,utilization,wns_ps,tns_ps,worst_slack_p
 15,dde_partition,views,20192,23433,0.544,0,0,58.4,5.5,0,0,3094,220.752 x 75.060,21_view_tables.rst
 16,sprat_dde,final,38103,,,-14.9,-158.1,-14.9,1.3,0,0,8343,447.552 x 279.720,21_view_tables.rst
 17,sprat_dde,eco,38103,,,0,0,10.4,-12.5,,,,447.552 x 279.720,21_view_tables.rst
+18,sprat_dde,final,38103,,,0,0,6.9,-1.0,0,30700,,447.552 x 279.720,22_constraints_after_wires.rst
+19,sprat_dde,final,38103,60776,,0,0,9.5,2.0,0,0,8706,447.552 x 279.720,22_constraints_after_wires.rst

@@ -26,9 +26,15 @@ feeds it, and the command reads 0.80% on VDD and 0.96% on VSS against 1.5%.
 
 Since the release, the top's timing views carry setup and hold checks and
 clock-to-output tables from its own derated paths, with an early model a
-corner for min delays (`runs/21_view_tables.rst`). The layouts, netlists and
-sign-off of both levels are unchanged, and every stage of both levels still
-matches the committed flow.
+corner for min delays (`runs/21_view_tables.rst`), and its resets' arcs now
+agree with the netlist. Reports, views and the hand-off constraints read the
+extracted wires before the constraints, so that the port budgets count from
+the register that sign-off takes (`runs/22_constraints_after_wires.rst`). The
+layouts, netlists and sign-off of both levels are unchanged, and every stage
+of both levels still matches the committed flow. Two more top runs on the
+partition's views with tables (top runs 18 and 19, built from the flow in
+`runs/22_top_run19_flow.patch`) closed every class but one: run 19 missed
+sign-off only on one net's slew, 0.3291 ns against 0.32 ns at SS.
 
 Setup, hold, clock slew, port-register skew, slew, IR drop, DRC, LVS and the
 gate-level simulations pass at both levels. Three of the project's own
@@ -89,7 +95,7 @@ run 14; every `-fails` run failed as it should.
 | four-state, control outputs after reset | `make four-state` | pass | pass |
 | IR map per rail (estimate); at the top both levels at 1.25 times the virus power against 3% a rail | `make ir-map` | 0.75% VDD, 0.68% VSS | 1.94% VDD, 2.05% VSS: pass (the partition's own drop on the worse of the top's cells and the partitions' landings) |
 | flat timing, both modes, SS and FF | `make flat-timing` | | pass: setup +7.1 ps, hold +8.2 ps (SS) and +0.9 ps (FF, shift, `scan_in[43]`), as sign-off, with the port budgets read from the top's own registers; partition hold inside the flat top as alone (23.1 ps SS, 5.5 ps FF) |
-| timing views against the netlist, by port group | `make view-check` | fails: up to 27.9 ps at SS (`runs/14_view_against_flat.rst`; 3.6 ps with the tables of `runs/21_view_tables.rst`, not kept) | fails: 53.4 ps on the reset inputs (arcs under `set_max_delay`, as the model gives them), 44.6 ps (chain inputs, shift), 35.8 ps (early clock-to-output, chain outputs), 12 to 16 ps at SS on the `clk` ports, `reg_` ports within 2.5 ps; was 209.6 ps |
+| timing views against the netlist, by port group | `make view-check` | fails: up to 27.9 ps at SS (`runs/14_view_against_flat.rst`; 3.6 ps with the tables of `runs/21_view_tables.rst`, not kept) | fails: 44.6 ps (chain inputs, shift) and 35.8 ps (early clock-to-output, chain outputs), through the partition's views; 12 to 16 ps at SS on the `clk` ports, from the check's driving cell on the model's lumped clock pin; resets within 0.02 ps, `reg_` ports within 2.5 ps; was 209.6 ps (`runs/22_constraints_after_wires.rst`) |
 | pass latency, chirp refill, clock gates | `make own-checks` | 7 cycles, 8,410 cycles, pass | |
 | hand-off views present and matching the sign-off netlists | `make check-handoff` | | 27 pieces, both levels |
 
@@ -138,28 +144,31 @@ Open (each in `signoff/pending` with its figure and cause):
   the far leaves over 80 um of one wire, 70 to 90 ps after the near ones.
   Two clock tree trials (buffers every 30 um, a buffer at a net's far loads)
   left the estimated skew at 125 ps; cloning the gates beside their far
-  registers is the next step (`runs/21_view_tables.rst`).
+  registers is the next step (`runs/21_view_tables.rst`). Top run 19, with
+  the wide free-running leaves split, read 130.5 ps and 108.8 ps.
 - The partition's timing views differ from its flat netlist by up to 27.9 ps
   at SS at its ports, since the timing model carries no OCV derate in its
   setup and hold arcs and one table for early and late paths
   (`runs/14_view_against_flat.rst`); flat timing is the authority there.
-  Views with checks and early tables from the partition's own paths agreed
-  within 3.6 ps, but the top rebuilt on them missed sign-off twice (top runs
-  16 and 17: setup -14.9 ps against the command's port reference, clock slew
-  94.8 ps at TT, then hold -12.5 ps at FF after splitting wide leaves), so the
-  partition keeps the views of top run 14 (`runs/21_view_tables.rst`).
-- The top's timing views against its flat netlist (`make view-check`). The
-  flow now writes the top's checks and clock-to-output tables from its own
-  derated paths, with an early model a corner for min delays, which took the
-  worst difference from 209.6 ps to 53.4 ps (`runs/21_view_tables.rst`). Still
-  over the 5 ps tolerance: the reset inputs (53.4 ps), whose paths are under
-  `set_max_delay` and keep the model's arcs; the chain inputs in shift (44.6
-  ps) and the chain outputs' early clock-to-output (35.8 ps); and every `clk`
-  port by 12 to 16 ps at SS, an offset that we take to come from the model's
-  `clk` pin, one lumped 51 fF for the driving cell where the netlist's clock
-  net shields its load (the `reg_` ports agree within 2.5 ps). Chip
-  integration should time the chain ports and the resets on the hand-off's
-  netlist and parasitics.
+  Views with checks and early tables from the partition's own paths agree
+  within 3.6 ps, but the top rebuilt on them has missed sign-off four times
+  (top runs 16 to 19). Run 19 missed on one net's slew alone (0.3291 ns
+  against 0.32 ns at SS, one buffer driving 12 loads over 81 um, which the
+  ECO's own routing lengthened), with setup +9.5 ps, hold +1.98 ps, clock
+  slew 48.6 ps, IR, routing, DRC and LVS passing; a threshold-voltage swap
+  of its driver brought it to 320.2 ps in the flow's own timing, still over
+  (`runs/22_constraints_after_wires.rst`). The partition keeps the views of
+  top run 14.
+- The top's timing views against its flat netlist (`make view-check`): 44.6
+  ps on the chain inputs in shift and 35.8 ps on the chain outputs' early
+  clock-to-output, on paths that the top's views time through the
+  partition's views; and every `clk` port by 12 to 16 ps at SS, which two
+  runs of the check traced to its driving cell, loading the model's clock pin
+  as one lumped 51.2 fF where the netlist's clock port net shields its load,
+  and to the clock's slew at the root buffer (a buffer at the clock port
+  would remove both). The resets agree within 0.02 ps and the `reg_` ports
+  within 2.5 ps (`runs/22_constraints_after_wires.rst`). Chip integration
+  should time the chain ports on the hand-off's netlist and parasitics.
 - The virus workload accesses the transform banks in 0.757 of the cycles of
   its frames and has no transform pass in a quarter of its run
   (`runs/ir/virus_workload.rst`); sign-off counts every SRAM at one access a
