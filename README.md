@@ -31,10 +31,10 @@ agree with the netlist. Reports, views and the hand-off constraints read the
 extracted wires before the constraints, so that the port budgets count from
 the register that sign-off takes (`runs/22_constraints_after_wires.rst`). The
 layouts, netlists and sign-off of both levels are unchanged, and every stage
-of both levels still matches the committed flow. Two more top runs on the
-partition's views with tables (top runs 18 and 19, built from the flow in
-`runs/22_top_run19_flow.patch`) closed every class but one: run 19 missed
-sign-off only on one net's slew, 0.3291 ns against 0.32 ns at SS.
+of both levels still matches the committed flow. Two more top runs were
+built on the partition's views with tables, from the flow in
+`runs/22_top_run19_flow.patch`; the second, top run 19, missed sign-off only
+on one net's slew, 0.3291 ns against 0.32 ns at SS, and is not kept.
 
 Setup, hold, clock slew, port-register skew, slew, IR drop, DRC, LVS and the
 gate-level simulations pass at both levels. Three of the project's own
