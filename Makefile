@@ -20,6 +20,8 @@ export PARTITION_VIEWS ?= build/dde_partition/views
 LEVEL_BUILD ?= 1
 LEVEL_VIEWS := $(foreach view,dde_partition.lef dde_partition_SS.lib dde_partition_TT.lib dde_partition_FF.lib,$(PARTITION_VIEWS)/$(view))
 LEVEL_INPUTS := $(if $(filter sprat_dde,$(NAME)),$(LEVEL_VIEWS))
+# The top's own views read the partition's early views as well.
+LEVEL_EARLY_INPUTS := $(if $(filter sprat_dde,$(NAME)),$(foreach corner,SS TT FF,$(PARTITION_VIEWS)/dde_partition_$(corner)_early.lib))
 # The floorplan and the grid read only the partition's outline, pins and obstructions.
 LEVEL_OUTLINE := $(if $(filter sprat_dde,$(NAME)),$(PARTITION_VIEWS)/dde_partition.lef)
 LEVEL_TARGET := $(if $(filter $(ABSTRACT),$(PARTITION_VIEWS)),abstract,views)

@@ -78,13 +78,12 @@ final: $(subst _,-,$(LAST_ROUTING))
 	      $(if $(LEVEL_GDS),--block-gds dde_partition=$(LEVEL_GDS))'
 	$(call stage_reports,6_final)
 
-# The top's timing views have early models too (view_tables in its settings).
-EARLY_VIEWS := $(filter sprat_dde,$(NAME))
-early_view = $(if $(EARLY_VIEWS),$(1))
+# Both levels' timing views have early models (view_tables in their settings).
+early_view = $(1)
 
 define write_views
 	$(STAGE) --stamp $(VIEWS)/views.stamp --log $(BUILD)/logs/7_views.log $(CHECKED) \
-	  --inputs $(LEVEL_INPUTS) $(BUILD)/6_final.odb flow/load.tcl flow/views.tcl flow/view_tables.tcl scripts/view_tables.py $(call SETTINGS,SYNTHESIS) flow/$(NAME)/settings.tcl\#VIEWS $(SDC) \
+	  --inputs $(LEVEL_INPUTS) $(LEVEL_EARLY_INPUTS) $(BUILD)/6_final.odb flow/load.tcl flow/views.tcl flow/view_tables.tcl scripts/view_tables.py $(call SETTINGS,SYNTHESIS) flow/$(NAME)/settings.tcl\#VIEWS $(SDC) \
 	  --outputs $(VIEWS)/$(NAME).lef $(VIEWS)/$(NAME).v $(foreach corner,SS TT FF,$(VIEWS)/$(NAME)_$(corner).lib $(call early_view,$(VIEWS)/$(NAME)_$(corner)_early.lib)) \
 	  -- sh -c 'for corner in SS TT FF; do FLOW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
 endef
@@ -232,7 +231,7 @@ mode-constraints:
 define handoff_level
 	cp build/$(1)/6_final.gds $(2)/$(1).gds
 	cp build/$(1)/views/$(1).lef build/$(1)/views/$(1).v $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/views/$(1)_$(corner).lib) $(2)/
-	$(if $(filter sprat_dde,$(1)),cp $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/views/$(1)_$(corner)_early.lib) $(2)/)
+	cp $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/views/$(1)_$(corner)_early.lib) $(2)/
 	$(foreach corner,$(HANDOFF_CORNERS),cp build/signoff/$(1)/parasitics/$(corner).spef $(2)/$(1)_$(corner).spef &&) true
 	cp $(foreach mode,$(HANDOFF_MODES),build/$(1)/views/$(1).$(mode).sdc) $(2)/
 endef

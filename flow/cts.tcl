@@ -261,6 +261,32 @@ proc lift_gate {block gate lifted} {
   return [$above getName]
 }
 
+# A load pin's place, and a leaf's loads halved along the longer side of their box
+# until each part spans at most span (database units, width and height added).
+proc pin_place {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc split_by_span {entries span} {
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $entries] < 2 || $width + $height <= $span} {
+    return [list $entries]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [split_by_span [lrange $sorted $half end] $span]]
+}
+
+set units [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 set handle [open $build/reports/5_cts_gate_balance.txt w]
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -297,12 +323,29 @@ for {set round 1} {$round <= $rounds} {incr round} {
       incr moved
     } elseif {$gate eq "" && $lift && $target - $mean > $gate_balance_step} {
       # The free-running registers share their leaves with clock gates, so each leaf's
-      # registers get a leaf buffer of their own.
+      # registers get a leaf buffer of their own. A leaf whose registers span more than
+      # free_leaf_span (width and height added) is halved along its longer side until
+      # each part fits, and each part's buffer stands at its registers' centre: four such
+      # buffers drove 17 to 20 registers over 89 to 121 um, 94.8 ps of clock slew at TT
+      # against 60 (top run 16).
       set leaf 0
       dict for {name pins} $free_leaves {
-        insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $pins \
-          -buffer_name free_delay_${round}_$leaf -net_name free_delay_net_${round}_$leaf
-        incr leaf
+        set entries [lmap pin $pins {list $pin {*}[pin_place $pin]}]
+        foreach part [split_by_span $entries [expr {round($free_leaf_span * $units)}]] {
+          set loads [lmap entry $part {lindex $entry 0}]
+          insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $loads \
+            -buffer_name free_delay_${round}_$leaf -net_name free_delay_net_${round}_$leaf
+          set buffer [driver_of [[sta::sta_to_db_pin [lindex $loads 0]] getNet]]
+          set sum_x 0
+          set sum_y 0
+          foreach entry $part {
+            incr sum_x [lindex $entry 1]
+            incr sum_y [lindex $entry 2]
+          }
+          $buffer setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+          $buffer setPlacementStatus PLACED
+          incr leaf
+        }
       }
       set action "delayed at $leaf leaves"
       incr moved

@@ -53,14 +53,21 @@ foreach {register partner} $eco_clock_moves {
 
 # PARASITICS
 # The routed wires are extracted once and read back for each corner, since
-# extract_parasitics alone leaves the timer with pin loads only.
+# extract_parasitics alone leaves the timer with pin loads only. They are read before
+# the constraints, since the port delays refer to the register nearest the mean clock
+# arrival, which the constraints pick from the arrivals that the timer has then, as
+# sign-off does from its SPEF; and again after them, so that the port loads count.
 define_process_corner -ext_model_index 0 X
-read_constraints $sdc_func
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/reports/6_eco_hold.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/reports/6_eco_hold.spef
+proc read_wires {spef} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
 }
+write_spef $build/reports/6_eco_hold.spef
+read_wires $build/reports/6_eco_hold.spef
+read_constraints $sdc_func
+read_wires $build/reports/6_eco_hold.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
@@ -71,12 +78,21 @@ report_tns -min
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 report_check_types -max_slew -max_capacitance -violators
 
+# SETUP
+# The routing stage repaired setup on global-route estimates, against the register that
+# its constraints picked before any wire was timed; in top run 16 the inputs' budgets
+# then counted from a register 28.8 ps from the one that sign-off took, and setup missed
+# by 14.9 ps at SS. Setup is repaired here on the extracted wires.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+report_worst_slack -max
+
 # DELAY BUFFERS
 # Each endpoint under the margin gets a delay buffer right at its pin, up to four rounds
 # a mode, unless its setup slack could not carry one. A later mode's constraints are read
 # over the earlier one's, which its clocks and case analysis replace.
 foreach mode $eco_hold_modes {
   read_constraints constraints/$design.$mode.sdc
+  read_wires $build/reports/6_eco_hold.spef
   report_worst_slack -min
   report_tns -min
   for {set round 1} {$round <= 4} {incr round} {
@@ -190,5 +206,79 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 check_antennas -report_file $build/reports/6_eco_hold_antennas.rpt
+
+# HOLD BY THRESHOLD VOLTAGE
+# After this routing a few scan hops still missed hold by a few ps, each through the
+# delay buffers of the rounds above (top run 14: 9.3 ps at SS; top run 16: 3.0 and 2.0 ps
+# at FF). The new wires are extracted, and each buffer or inverter in LVT or SLVT on a
+# path under eco_vt_hold_margin becomes RVT, of the same footprint and pins, which needs
+# no new routing; up to three rounds a mode. A swap that leaves a function setup path
+# through the cell under eco_vt_setup_guard is taken back.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set routed_spef $build/reports/6_eco_hold_routed.spef
+write_spef $routed_spef
+
+proc rvt_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^((?:BUF|INV|HB)[A-Za-z0-9]*_ASAP7_75t_)(L|SL)$} $master -> stem]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${stem}R]
+}
+
+set vt_swapped [dict create]
+foreach mode $eco_hold_modes {
+  read_wires $routed_spef
+  read_constraints constraints/$design.$mode.sdc
+  read_wires $routed_spef
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $eco_vt_hold_margin -group_path_count 1000 -endpoint_path_count 1]
+    set swaps 0
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm in {NULL {}}} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set twin [rvt_twin $inst]
+        if {$twin eq "NULL" || [dict exists $vt_swapped [$inst getName]]} {
+          continue
+        }
+        dict set vt_swapped [$inst getName] [[$inst getMaster] getName]
+        $inst swapMaster $twin
+        incr swaps
+      }
+    }
+    puts "ECO Vt $mode round $round: [llength $ends] endpoints under $eco_vt_hold_margin ps, $swaps cells made RVT"
+    if {!$swaps} {
+      break
+    }
+  }
+  report_worst_slack -min
+}
+
+read_wires $routed_spef
+read_constraints $sdc_func
+read_wires $routed_spef
+set restored 0
+dict for {name master} $vt_swapped {
+  set worst INF
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst ne "INF" && $worst < $eco_vt_setup_guard} {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+    puts "ECO Vt: $name back to $master, setup $worst ps"
+  }
+}
+puts "ECO Vt: [dict size $vt_swapped] cells made RVT, $restored taken back for setup"
+report_worst_slack -max
+report_worst_slack -min
+file delete $routed_spef
 
 write_db $build/6_eco_hold.odb

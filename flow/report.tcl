@@ -20,14 +20,19 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
-set ::clock_tree_built 1
-read_constraints constraints/$design.$mode.sdc
 # extract_parasitics fills the database only, so the timer reads the wires back from a
-# SPEF.
+# SPEF, before the constraints: the port delays refer to the register nearest the mean
+# clock arrival, which the constraints pick from the arrivals that the timer has then, as
+# sign-off does from its SPEF. The wires are read again after the constraints, so that
+# the port loads count.
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set spef $build/reports/${stage}_${mode}_$corner.spef
   write_spef $spef
+  read_spef $spef
+}
+set ::clock_tree_built 1
+read_constraints constraints/$design.$mode.sdc
+if {$routed} {
   read_spef $spef
   file delete $spef
 } else {

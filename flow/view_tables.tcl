@@ -61,16 +61,17 @@ proc input_checks {table port launch} {
           continue
         }
         lappend seen $related
-        # A path under set_max_delay (the resets, asynchronous at the pins) has no setup
-        # or hold value to give, and its arc keeps the model's own.
-        if {[$end is_path_delay]} {
-          puts $table [format "kept\t%s\t%s\t%s\t%s\t-" $name $related $check $edge]
-          incr found
-          continue
-        }
         set start [get_property [lindex [get_property $end points] 0] arrival]
         set slack [get_property $end slack]
-        if {$side eq "max"} {
+        if {[$end is_path_delay]} {
+          # A path under set_max_delay -ignore_clock_latency (the resets, asynchronous at
+          # the pins) is bounded from the port whether the level above reads the netlist
+          # or the view, so its value is the check's own margin and the path's delay: the
+          # same bound then gives the view the netlist's slack.
+          set path [expr {[sta::time_sta_ui [$end data_arrival_time]] - $start}]
+          set margin [sta::time_sta_ui [$end margin]]
+          set value [expr {$side eq "max" ? $margin + $path : $margin - $path}]
+        } elseif {$side eq "max"} {
           set value [expr {[get_property $clock period] - $start - $slack}]
         } else {
           set value [expr {$start - $slack}]

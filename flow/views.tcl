@@ -1,6 +1,13 @@
 source flow/load.tcl
 open_checkpoint $build/6_final.odb
 file mkdir $build/views
+# A hardened block's early view, where the VIEWS settings name one, times the earliest
+# paths through the block, as its late view times the latest.
+if {[info exists block_early_libs]} {
+  foreach lib [string map [list @ $corner] $block_early_libs] {
+    read_liberty -min $lib
+  }
+}
 
 # INPUT SLEWS
 # A session of its own reports the slew that the level's driving cell gives at each
@@ -20,6 +27,17 @@ if {[info exists ::env(FLOW_VIEWS_SLEW)]} {
 # One corner a session from the extracted layout. write_timing_model counts an input's
 # driving cell into every arc from that input, so set_driving_cell is ignored while the
 # level's constraints are read, and each view keeps only its own delays.
+# extract_parasitics fills the database only, and the timer sees its wires once they
+# are read back from a SPEF. The wires are read before the constraints, since the port
+# delays refer to the register nearest the mean clock arrival, which the constraints
+# pick from the arrivals that the timer has then, as sign-off does from its SPEF. With
+# pin loads only they picked another register (u_dedisperser.g_tree[0] for
+# u_dedisperser.u_tree.entry_a[0] at SS). They are read again after the constraints,
+# so that the port loads count.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/views/${design}_$corner.spef
+read_spef $build/views/${design}_$corner.spef
 set ::clock_tree_built 1
 set ::views_without_driver 1
 rename set_driving_cell set_driving_cell_kept
@@ -32,13 +50,6 @@ rename set_driving_cell_kept set_driving_cell
 # leave them without arcs in the view. The level above times its shift mode through
 # this same view, so the constants are taken off here.
 unset_case_analysis [get_ports {scan_en scan_in*}]
-
-# extract_parasitics fills the database only, and the timer sees its wires once they
-# are read back from a SPEF. That read comes after the constraints, so that the port
-# loads count.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/views/${design}_$corner.spef
 read_spef $build/views/${design}_$corner.spef
 set view $build/views/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $view

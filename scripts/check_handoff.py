@@ -22,8 +22,7 @@ def pieces(level):
     }
     for corner in CORNERS:
         found[f"{level}_{corner}.lib"] = ("text", f'cell ("{level}")')
-        if level == TOP:
-            found[f"{level}_{corner}_early.lib"] = ("text", f'library ({level}_{corner}_early)')
+        found[f"{level}_{corner}_early.lib"] = ("text", f'library ({level}_{corner}_early)')
         found[f"{level}_{corner}.spef"] = ("text", f'*DESIGN "{level}"')
     for mode in MODES:
         found[f"{level}.{mode}.sdc"] = ("text", "create_clock")

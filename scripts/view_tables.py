@@ -5,7 +5,7 @@ Run as python3 scripts/view_tables.py VIEW TABLES --early EARLY_VIEW. VIEW is th
 Liberty file of write_timing_model, rewritten in place with the late tables; EARLY_VIEW
 is the same view with the early ones. TABLES is the listing of flow/view_tables.tcl.
 Every setup and hold value and every clock-to-output table of the view must be found in
-the listing, or be listed as kept, or nothing is written.
+the listing, or nothing is written.
 """
 
 import argparse
@@ -25,7 +25,6 @@ CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
 def read_tables(path):
     checks = {}
     outputs = {}
-    kept = set()
     with open(path, newline="") as handle:
         rows = csv.DictReader(handle, delimiter="\t")
         if rows.fieldnames != ["kind", "port", "clock", "side", "edge", "values"]:
@@ -34,17 +33,15 @@ def read_tables(path):
             key = (row["port"], row["clock"], row["side"], row["edge"])
             if row["kind"] == "check":
                 checks[key] = float(row["values"])
-            elif row["kind"] == "kept":
-                kept.add(key)
             elif row["kind"] == "output":
                 load, value = row["values"].split("=")
                 outputs.setdefault(key, {})[float(load)] = float(value)
             else:
                 raise ValueError(f"{path}: unknown kind {row['kind']!r}")
-    return checks, outputs, kept
+    return checks, outputs
 
 
-def rewrite(lines, checks, outputs, kept, side, used, changes):
+def rewrite(lines, checks, outputs, side, used, changes):
     """The view's lines with the tables of one side put in."""
     result = []
     pin = related = timing_type = table = None
@@ -72,9 +69,7 @@ def rewrite(lines, checks, outputs, kept, side, used, changes):
             edge = "rise" if "rise" in table else "fall"
             if table.endswith("constraint") and timing_type in CHECKS:
                 key = (pin, related, CHECKS[timing_type], edge)
-                if key in kept and key not in checks:
-                    used.add(("kept",) + key)
-                elif key in checks:
+                if key in checks:
                     change = checks[key] - float(old)
                     if abs(change) > abs(changes.get(CHECKS[timing_type], (0, None))[0]):
                         changes[CHECKS[timing_type]] = (change, key)
@@ -106,13 +101,13 @@ def main():
     parser.add_argument("--early", required=True)
     args = parser.parse_args()
 
-    checks, outputs, kept = read_tables(args.tables)
+    checks, outputs = read_tables(args.tables)
     with open(args.view) as handle:
         lines = handle.readlines()
     used = set()
     changes = {}
-    late, late_misses = rewrite(lines, checks, outputs, kept, "late", used, changes)
-    early, early_misses = rewrite(lines, checks, outputs, kept, "early", used, changes)
+    late, late_misses = rewrite(lines, checks, outputs, "late", used, changes)
+    early, early_misses = rewrite(lines, checks, outputs, "early", used, changes)
     misses = sorted(set(late_misses + early_misses))
     for key in misses:
         print(f"FAIL view_tables: no {key[2]} {key[3]} value for {key[0]} against {key[1]}")
@@ -130,8 +125,6 @@ def main():
         return 1
 
     unused = 0
-    for key in kept:
-        unused += ("kept",) + key not in used
     for key in checks:
         unused += ("check",) + key not in used
     for key in outputs:
@@ -140,9 +133,7 @@ def main():
         handle.writelines(late)
     with open(args.early, "w") as handle:
         handle.writelines(early)
-    written = sum(1 for key in used if key[0] != "kept")
-    print(f"view_tables: {written} tables written, {len(used) - written} kept as the model gave them "
-          f"(paths under set_max_delay), {unused} listed paths without an arc in the view")
+    print(f"view_tables: {len(used)} tables written, {unused} listed paths without an arc in the view")
     for name, (change, key) in sorted(changes.items()):
         print(f"view_tables: largest change to a {name} value {change:+.2f} ps, {key[0]} against {key[1]} ({key[3]})")
     return 0

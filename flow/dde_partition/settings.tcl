@@ -119,3 +119,6 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # abstract's supply pins are those crossings, each 1.08 um wide, which covers the top's
 # 0.544 um M7 strap, and the rest of every strap stays under the M6 obstruction.
 set landing_pin_width 1.08
+# The timing views get checks and early tables from the partition's own paths
+# (flow/view_tables.tcl), which write_timing_model leaves 27.9 ps off at SS.
+set view_tables 1

@@ -129,6 +129,9 @@ set gate_lift_step 25
 set gate_lift_fanout 6
 set gate_balance_window 40
 set gate_balance_rounds 8
+# The free-running registers' own leaf buffers each reach at most this span (um, width
+# and height added): at 89 to 121 um they broke the 60 ps clock slew at TT.
+set free_leaf_span 70
 # Chain heads lie behind clock gates near their inputs, as in the partition.
 set scan_input_delay_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set setup_margin 20
@@ -152,8 +155,14 @@ set eco_delay_buffer BUFx2_ASAP7_75t_L
 # repairs.
 set eco_hold_from 6_route
 set eco_hold_modes {func shift}
-set eco_slew_margin 10
+# After the ECO's own routing one scan hop came 2.3 ps over the 0.32 ns slew limit at SS
+# (top run 16), so the ECO mends slew with a margin of 20%.
+set eco_slew_margin 20
 set eco_setup_guard 25
+# After the ECO's routing: hold paths under this margin (ps) get RVT buffers, and a swap
+# that leaves function setup under the guard (ps) is taken back.
+set eco_vt_hold_margin 2
+set eco_vt_setup_guard 5
 # Three output-select registers sit at the near end of a 60 um leaf that also clocks the
 # shifter, and arrive 74 ps after the mean at SS. They join the leaf of their neighbours.
 set eco_clock_moves {
@@ -163,16 +172,16 @@ set eco_clock_moves {
 }
 
 # FINAL
-# After the ECO's routing one scan hop missed hold, by 9.3 ps at SS and 5.7 ps at FF:
-# u_dedisperser.collect_data[441]_reg to collect_data[691]_reg/SI, between the read
-# clocks of two collector RAMs, through the repair buffer wire24538 (SLVT). As RVT, of the
-# same footprint, it leaves +14.2 ps at SS and +1.7 ps at FF on the extracted wires.
-set hold_vt_swaps {wire24538}
+# The hold misses that the ECO's routing leaves are mended by threshold voltage in the
+# ECO itself (eco_vt_hold_margin), so no cell is named here.
+set hold_vt_swaps {}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # VIEWS
 # The top's supply pins are its M8 and M9 straps and bump pads (flow/views.tcl). Its
-# timing views get checks and early tables from its own paths (flow/view_tables.tcl).
-# The partition's stay as write_timing_model writes them, since the top is signed off on
-# those (runs/21_view_tables.rst).
+# timing views get checks and early tables from its own paths (flow/view_tables.tcl), as
+# the partition's do.
 set view_tables 1
+# The partition's early views time the earliest paths through the partitions, such as
+# the chains' last hops to scan_out.
+set block_early_libs [list $partition_views/dde_partition_@_early.lib]
