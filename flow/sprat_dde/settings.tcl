@@ -159,6 +159,10 @@ set eco_hold_modes {func shift}
 # (top run 16), so the ECO mends slew with a margin of 20%.
 set eco_slew_margin 20
 set eco_setup_guard 25
+# The ECO's rounds buffer every hold endpoint under this margin (ps), over the routing
+# stage's 10: after the ECO's own routing one endpoint that stood above 10 ps missed by
+# 0.99 ps at FF, with no LVT or SLVT cell on its path (top run 18).
+set eco_hold_margin 15
 # After the ECO's routing: hold paths under this margin (ps) get RVT buffers, and a swap
 # that leaves function setup under the guard (ps) is taken back.
 set eco_vt_hold_margin 2
