@@ -1,4 +1,26 @@
 source flow/corners.tcl
+
+# THRESHOLD VOLTAGE SWAPS
+# A child session (FLOW_ECO_VT_SWAPS names the list) makes the swaps that the session
+# below chose on the routed database that it wrote (see HOLD BY THRESHOLD VOLTAGE).
+if {[info exists ::env(FLOW_ECO_VT_SWAPS)]} {
+  open_checkpoint $build/6_eco_hold.odb
+  set block [ord::get_db_block]
+  set handle [open $::env(FLOW_ECO_VT_SWAPS)]
+  set swaps [read $handle]
+  close $handle
+  foreach {name master} $swaps {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco Vt swap: no instance $name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts "ECO Vt swap: $name to $master"
+  }
+  write_db $build/6_eco_hold.odb
+  exit
+}
+
 open_checkpoint $build/$eco_hold_from.odb
 set ::clock_tree_built 1
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $clock_layers -]
@@ -207,13 +229,18 @@ for {set attempt 1} {1} {incr attempt} {
 }
 check_antennas -report_file $build/reports/6_eco_hold_antennas.rpt
 
+write_db $build/6_eco_hold.odb
+
 # HOLD BY THRESHOLD VOLTAGE
 # After this routing a few scan hops still missed hold by a few ps, each through the
 # delay buffers of the rounds above (top run 14: 9.3 ps at SS; top run 16: 3.0 and 2.0 ps
 # at FF). The new wires are extracted, and each buffer or inverter in LVT or SLVT on a
 # path under eco_vt_hold_margin becomes RVT, of the same footprint and pins, which needs
 # no new routing; up to three rounds a mode. A swap that leaves a function setup path
-# through the cell under eco_vt_setup_guard is taken back.
+# through the cell under eco_vt_setup_guard is taken back. extract_parasitics rewrites
+# the routed wires in the database and drops the router's patches (30,700 Min_Area
+# markers on M2 in top run 18), so the routed database was written above, the swaps are
+# chosen here on the extracted copy, and a child session makes them on the written one.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set routed_spef $build/reports/6_eco_hold_routed.spef
 write_spef $routed_spef
@@ -281,4 +308,14 @@ report_worst_slack -max
 report_worst_slack -min
 file delete $routed_spef
 
-write_db $build/6_eco_hold.odb
+set swap_list $build/reports/6_eco_hold_vt_swaps.txt
+set handle [open $swap_list w]
+foreach name [lsort [dict keys $vt_swapped]] {
+  set master [[[$block findInst $name] getMaster] getName]
+  if {$master ne [dict get $vt_swapped $name]} {
+    puts $handle [list $name $master]
+  }
+}
+close $handle
+set ::env(FLOW_ECO_VT_SWAPS) $swap_list
+puts [exec openroad -no_splash -exit flow/eco_incremental.tcl 2>@ stderr]

@@ -11,30 +11,6 @@ import sys
 
 import klayout.db as db
 
-# A wire that ends in a tail shorter than the narrowest wire's half width, written with an
-# extension of 0 (the detailed router's 3 nm jogs onto a pin's access point), lies inside
-# the extension of the segment before it. KLayout joins the tail to that segment and ends
-# the path at the tail with no extension, which loses the end of the segment: 18 such ends
-# were missing from top run 18's GDS. The tail is dropped, so that the segment keeps its
-# extension, which covers the tail.
-TAIL = re.compile(r"\( (-?\d+|\*) (-?\d+|\*) \)(\s+)\( (-?\d+|\*) (-?\d+|\*) 0 \)(?=\s+(?:NEW\b|;))")
-SHORTEST_HALF_WIDTH = 9
-
-
-def drop_short_tails(text):
-    count = 0
-
-    def fold(match):
-        nonlocal count
-        x, y, _, tail_x, tail_y = match.groups()
-        moves = [(a, b) for a, b in ((x, tail_x), (y, tail_y)) if b != "*" and b != a]
-        if len(moves) != 1 or "*" in moves[0] or abs(int(moves[0][0]) - int(moves[0][1])) > SHORTEST_HALF_WIDTH:
-            return match.group(0)
-        count += 1
-        return f"( {x} {y} )"
-
-    return TAIL.sub(fold, text), count
-
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
@@ -57,16 +33,8 @@ def main():
     options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
 
-    with open(args.defin) as handle:
-        text, tails = drop_short_tails(handle.read())
-    folded = os.path.join(os.path.dirname(os.path.abspath(args.out)), "tails_" + os.path.basename(args.defin))
-    with open(folded, "w") as handle:
-        handle.write(text)
-    print(f"{args.defin}: {tails} short wire tails dropped")
-
     layout = db.Layout()
-    layout.read(folded, options)
-    os.remove(folded)
+    layout.read(args.defin, options)
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"{args.defin} has no cell {args.top}")
