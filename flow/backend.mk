@@ -15,7 +15,7 @@ LEVEL_LEFS := $(if $(filter sprat_dde,$(NAME)),$(PARTITION_VIEWS)/dde_partition.
 LEVEL_GDS := $(if $(filter sprat_dde,$(NAME)),$(PARTITION_GDS))
 PYTHON_EXE ?= python3
 
-.PHONY: cts route eco eco-hold eco-slew final views check-clock-tree check-clock-tree-fails
+.PHONY: cts route eco eco-hold final views check-clock-tree check-clock-tree-fails
 
 # One stamped job a stage: SS and FF side by side, func then shift. A failed report
 # fails the stage.
@@ -63,20 +63,10 @@ eco-hold: $(ECO_HOLD_FROM)
 	  --outputs $(BUILD)/6_eco_hold.odb \
 	  -- $(OPENROAD) $(ECO_HOLD_SCRIPT)
 
-# The top's last slew misses after the ECO's routing get faster drivers of the same
-# footprint (flow/eco_slew.tcl), which needs no new routing.
-ECO_SLEW_SECTION := 'flow/$(NAME)/settings.tcl\#ECO SLEW'
-
-eco-slew: eco-hold
-	$(STAGE) --stamp $(BUILD)/6_eco_slew.stamp --log $(BUILD)/logs/6_eco_slew.log $(CHECKED) \
-	  --inputs $(LEVEL_INPUTS) $(BUILD)/6_eco_hold.odb flow/corners.tcl flow/eco_slew.tcl $(call SETTINGS,PLACEMENT) $(CLOCK_TREE_SETTINGS) $(ROUTING_SETTINGS) $(SDC) $(ECO_SETTINGS) $(ECO_SLEW_SECTION) \
-	  --outputs $(BUILD)/6_eco_slew.odb \
-	  -- $(OPENROAD) flow/eco_slew.tcl
-
 # The GDS is streamed from the final database's DEF. fakeram has no layout in the kit,
 # so its cells stay empty and are read as black boxes.
-# The partition goes to GDS from its hold ECO, the top from its slew ECO.
-LAST_ROUTING := $(if $(filter sprat_dde,$(NAME)),eco_slew,eco_hold)
+# Both levels go to GDS from their hold ECO.
+LAST_ROUTING := eco_hold
 
 final: $(subst _,-,$(LAST_ROUTING))
 	FLOW_LAST_ROUTING=6_$(LAST_ROUTING) $(STAGE) --stamp $(BUILD)/6_final.stamp --log $(BUILD)/logs/6_final.log $(CHECKED) \

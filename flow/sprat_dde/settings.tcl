@@ -175,11 +175,6 @@ set eco_clock_moves {
   {u_dedisperser.u_output.read_select\[5\]_reg} {u_dedisperser.u_output.read_select\[0\]_reg}
 }
 
-# ECO SLEW
-# After the ECO's routing, drivers of nets whose slew is within this margin (percent) of
-# the kit's 320 ps limit get a faster threshold voltage (flow/eco_slew.tcl).
-set eco_vt_slew_margin 3
-
 # FINAL
 # The hold misses that the ECO's routing leaves are mended by threshold voltage in the
 # ECO itself (eco_vt_hold_margin), so no cell is named here.
