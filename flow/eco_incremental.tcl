@@ -100,6 +100,88 @@ report_tns -min
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 report_check_types -max_slew -max_capacitance -violators
 
+# FAR LOADS
+# repair_design times a net by wire load models here (EST-0027), since the wires are read
+# from SPEF, so a net whose slew rises along its wire stays over the limit at its far
+# loads: in top run 19 place8439 (BUFx5) drove ten OAI22 pins 75 um away at 344 ps after
+# repair_design, 327 ps after the ECO's routing, and sign-off read 0.3291 ns against
+# 0.32. A net over the limit less eco_slew_margin at a load, whose pins are still as
+# routed (so that its extracted wire stands), gets a buffer halfway between its driver
+# and the centre of its far loads (those at least half as far as the farthest), which
+# drives those loads. Clock nets are left to the clock tree, whose arrivals the ECO
+# does not move.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+set_max_transition [expr {$slew_limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set listing [utl::redirectStringEnd]
+set_max_transition $slew_limit [current_design]
+set far_nets [dict create]
+foreach line [split $listing "\n"] {
+  if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  if {[$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]]
+      || [$net getSigType] eq "CLOCK" || [llength [get_property [get_pins $name] clocks]]
+      || ![dict exists $routed_nets [$net getName]] || [dict get $routed_nets [$net getName]] ne [net_key $net]} {
+    continue
+  }
+  dict set far_nets [$net getName] $net
+}
+set far_index 0
+dict for {name net} $far_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    continue
+  }
+  lassign [pin_xy $driver] dx dy
+  set distances {}
+  foreach load $loads {
+    lassign [pin_xy $load] lx ly
+    lappend distances [expr {abs($lx - $dx) + abs($ly - $dy)}]
+  }
+  set reach [tcl::mathfunc::max {*}$distances]
+  set far_pins {}
+  set sx 0
+  set sy 0
+  foreach load $loads distance $distances {
+    if {$distance >= $reach / 2.0} {
+      lassign [pin_xy $load] lx ly
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+      lappend far_pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+  }
+  set count [llength $far_pins]
+  set x [expr {($dx + $sx / double($count)) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {($dy + $sy / double($count)) / 2.0 / [$block getDbUnitsPerMicron]}]
+  puts [format "ECO far loads: %s, %d of %d loads up to %.1f um away, buffer at (%.1f, %.1f) um" \
+    $name $count [llength $loads] [expr {$reach / double([$block getDbUnitsPerMicron])}] $x $y]
+  insert_buffer -buffer_cell $eco_far_buffer -load_pins $far_pins -location [list $x $y] \
+    -buffer_name eco_far_$far_index -net_name eco_far_net_$far_index
+  incr far_index
+}
+puts "ECO far loads: $far_index nets buffered"
+
 # SETUP
 # The routing stage repaired setup on global-route estimates, against the register that
 # its constraints picked before any wire was timed; in top run 16 the inputs' budgets

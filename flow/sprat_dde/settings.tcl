@@ -158,6 +158,9 @@ set eco_hold_modes {func shift}
 # After the ECO's own routing one scan hop came 2.3 ps over the 0.32 ns slew limit at SS
 # (top run 16), so the ECO mends slew with a margin of 20%.
 set eco_slew_margin 20
+# The kit's slew limit (ps), and the buffer that drives a long net's far loads.
+set slew_limit 320
+set eco_far_buffer BUFx4_ASAP7_75t_L
 set eco_setup_guard 25
 # The ECO's rounds buffer every hold endpoint under this margin (ps), over the routing
 # stage's 10: after the ECO's own routing one endpoint that stood above 10 ps missed by
