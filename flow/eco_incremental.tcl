@@ -1,4 +1,26 @@
 source flow/corners.tcl
+
+# THRESHOLD VOLTAGE SWAPS
+# A child session (FLOW_ECO_VT_SWAPS names the list) makes the swaps that the session
+# below chose on the routed database that it wrote (see HOLD BY THRESHOLD VOLTAGE).
+if {[info exists ::env(FLOW_ECO_VT_SWAPS)]} {
+  open_checkpoint $build/6_eco_hold.odb
+  set block [ord::get_db_block]
+  set handle [open $::env(FLOW_ECO_VT_SWAPS)]
+  set swaps [read $handle]
+  close $handle
+  foreach {name master} $swaps {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco Vt swap: no instance $name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts "ECO Vt swap: $name to $master"
+  }
+  write_db $build/6_eco_hold.odb
+  exit
+}
+
 open_checkpoint $build/$eco_hold_from.odb
 set ::clock_tree_built 1
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $clock_layers -]
@@ -53,14 +75,21 @@ foreach {register partner} $eco_clock_moves {
 
 # PARASITICS
 # The routed wires are extracted once and read back for each corner, since
-# extract_parasitics alone leaves the timer with pin loads only.
+# extract_parasitics alone leaves the timer with pin loads only. They are read before
+# the constraints, since the port delays refer to the register nearest the mean clock
+# arrival, which the constraints pick from the arrivals that the timer has then, as
+# sign-off does from its SPEF; and again after them, so that the port loads count.
 define_process_corner -ext_model_index 0 X
-read_constraints $sdc_func
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/reports/6_eco_hold.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/reports/6_eco_hold.spef
+proc read_wires {spef} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
 }
+write_spef $build/reports/6_eco_hold.spef
+read_wires $build/reports/6_eco_hold.spef
+read_constraints $sdc_func
+read_wires $build/reports/6_eco_hold.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
@@ -71,12 +100,103 @@ report_tns -min
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 report_check_types -max_slew -max_capacitance -violators
 
+# FAR LOADS
+# repair_design times a net by wire load models here (EST-0027), since the wires are read
+# from SPEF, so a net whose slew rises along its wire stays over the limit at its far
+# loads: in top run 19 place8439 (BUFx5) drove ten OAI22 pins 75 um away at 344 ps after
+# repair_design, 327 ps after the ECO's routing, and sign-off read 0.3291 ns against
+# 0.32. A net over the limit less eco_slew_margin at a load, whose pins are still as
+# routed (so that its extracted wire stands), gets a buffer halfway between its driver
+# and the centre of its far loads (those at least half as far as the farthest), which
+# drives those loads. Clock nets are left to the clock tree, whose arrivals the ECO
+# does not move.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+set_max_transition [expr {$slew_limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set listing [utl::redirectStringEnd]
+set_max_transition $slew_limit [current_design]
+set far_nets [dict create]
+foreach line [split $listing "\n"] {
+  if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  if {[$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]]
+      || [$net getSigType] eq "CLOCK" || [llength [get_property [get_pins $name] clocks]]
+      || ![dict exists $routed_nets [$net getName]] || [dict get $routed_nets [$net getName]] ne [net_key $net]} {
+    continue
+  }
+  dict set far_nets [$net getName] $net
+}
+set far_index 0
+dict for {name net} $far_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    continue
+  }
+  lassign [pin_xy $driver] dx dy
+  set distances {}
+  foreach load $loads {
+    lassign [pin_xy $load] lx ly
+    lappend distances [expr {abs($lx - $dx) + abs($ly - $dy)}]
+  }
+  set reach [tcl::mathfunc::max {*}$distances]
+  set far_pins {}
+  set sx 0
+  set sy 0
+  foreach load $loads distance $distances {
+    if {$distance >= $reach / 2.0} {
+      lassign [pin_xy $load] lx ly
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+      lappend far_pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+  }
+  set count [llength $far_pins]
+  set x [expr {($dx + $sx / double($count)) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {($dy + $sy / double($count)) / 2.0 / [$block getDbUnitsPerMicron]}]
+  puts [format "ECO far loads: %s, %d of %d loads up to %.1f um away, buffer at (%.1f, %.1f) um" \
+    $name $count [llength $loads] [expr {$reach / double([$block getDbUnitsPerMicron])}] $x $y]
+  insert_buffer -buffer_cell $eco_far_buffer -load_pins $far_pins -location [list $x $y] \
+    -buffer_name eco_far_$far_index -net_name eco_far_net_$far_index
+  incr far_index
+}
+puts "ECO far loads: $far_index nets buffered"
+
+# SETUP
+# The routing stage repaired setup on global-route estimates, against the register that
+# its constraints picked before any wire was timed; in top run 16 the inputs' budgets
+# then counted from a register 28.8 ps from the one that sign-off took, and setup missed
+# by 14.9 ps at SS. Setup is repaired here on the extracted wires.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+report_worst_slack -max
+
 # DELAY BUFFERS
 # Each endpoint under the margin gets a delay buffer right at its pin, up to four rounds
 # a mode, unless its setup slack could not carry one. A later mode's constraints are read
 # over the earlier one's, which its clocks and case analysis replace.
 foreach mode $eco_hold_modes {
   read_constraints constraints/$design.$mode.sdc
+  read_wires $build/reports/6_eco_hold.spef
   report_worst_slack -min
   report_tns -min
   for {set round 1} {$round <= 4} {incr round} {
@@ -192,3 +312,92 @@ for {set attempt 1} {1} {incr attempt} {
 check_antennas -report_file $build/reports/6_eco_hold_antennas.rpt
 
 write_db $build/6_eco_hold.odb
+
+# HOLD BY THRESHOLD VOLTAGE
+# After this routing a few scan hops still missed hold by a few ps, each through the
+# delay buffers of the rounds above (top run 14: 9.3 ps at SS; top run 16: 3.0 and 2.0 ps
+# at FF). The new wires are extracted, and each buffer or inverter in LVT or SLVT on a
+# path under eco_vt_hold_margin becomes RVT, of the same footprint and pins, which needs
+# no new routing; up to three rounds a mode. A swap that leaves a function setup path
+# through the cell under eco_vt_setup_guard is taken back. extract_parasitics rewrites
+# the routed wires in the database and drops the router's patches (30,700 Min_Area
+# markers on M2 in top run 18), so the routed database was written above, the swaps are
+# chosen here on the extracted copy, and a child session makes them on the written one.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set routed_spef $build/reports/6_eco_hold_routed.spef
+write_spef $routed_spef
+
+proc rvt_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^((?:BUF|INV|HB)[A-Za-z0-9]*_ASAP7_75t_)(L|SL)$} $master -> stem]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${stem}R]
+}
+
+set vt_swapped [dict create]
+foreach mode $eco_hold_modes {
+  read_wires $routed_spef
+  read_constraints constraints/$design.$mode.sdc
+  read_wires $routed_spef
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $eco_vt_hold_margin -group_path_count 1000 -endpoint_path_count 1]
+    set swaps 0
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm in {NULL {}}} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set twin [rvt_twin $inst]
+        if {$twin eq "NULL" || [dict exists $vt_swapped [$inst getName]]} {
+          continue
+        }
+        dict set vt_swapped [$inst getName] [[$inst getMaster] getName]
+        $inst swapMaster $twin
+        incr swaps
+      }
+    }
+    puts "ECO Vt $mode round $round: [llength $ends] endpoints under $eco_vt_hold_margin ps, $swaps cells made RVT"
+    if {!$swaps} {
+      break
+    }
+  }
+  report_worst_slack -min
+}
+
+read_wires $routed_spef
+read_constraints $sdc_func
+read_wires $routed_spef
+set restored 0
+dict for {name master} $vt_swapped {
+  set worst INF
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst ne "INF" && $worst < $eco_vt_setup_guard} {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+    puts "ECO Vt: $name back to $master, setup $worst ps"
+  }
+}
+puts "ECO Vt: [dict size $vt_swapped] cells made RVT, $restored taken back for setup"
+report_worst_slack -max
+report_worst_slack -min
+file delete $routed_spef
+
+set swap_list $build/reports/6_eco_hold_vt_swaps.txt
+set handle [open $swap_list w]
+foreach name [lsort [dict keys $vt_swapped]] {
+  set master [[[$block findInst $name] getMaster] getName]
+  if {$master ne [dict get $vt_swapped $name]} {
+    puts $handle [list $name $master]
+  }
+}
+close $handle
+set ::env(FLOW_ECO_VT_SWAPS) $swap_list
+puts [exec openroad -no_splash -exit flow/eco_incremental.tcl 2>@ stderr]

@@ -1,6 +1,13 @@
 source flow/load.tcl
 open_checkpoint $build/6_final.odb
 file mkdir $build/views
+# A hardened block's early view, where the VIEWS settings name one, times the earliest
+# paths through the block, as its late view times the latest.
+if {[info exists block_early_libs]} {
+  foreach lib [string map [list @ $corner] $block_early_libs] {
+    read_liberty -min $lib
+  }
+}
 
 # INPUT SLEWS
 # A session of its own reports the slew that the level's driving cell gives at each
