@@ -36,3 +36,4 @@ run,level,stage,synth_cells,placed_cells,utilization,wns_ps,tns_ps,worst_slack_p
 17,sprat_dde,eco,38103,,,0,0,10.4,-12.5,,,,447.552 x 279.720,21_view_tables.rst
 18,sprat_dde,final,38103,,,0,0,6.9,-1.0,0,30700,,447.552 x 279.720,22_constraints_after_wires.rst
 19,sprat_dde,final,38103,60776,,0,0,9.5,2.0,0,0,8706,447.552 x 279.720,22_constraints_after_wires.rst
+20,sprat_dde,final,38103,60784,,0,0,10.3,1.4,0,0,8707,447.552 x 279.720,23_far_loads.rst
