@@ -7,10 +7,8 @@ through it and reported faults with a failing case each. A second reading of
 the plan gave five more cases, and the fixes for those were reviewed in the
 same way. The table keeps the result. Tests named here are runs of the
 testbench (``+test=NAME``), RTL assertions, the project's own scripts or
-layout runs. All of them have been run. Gate-level simulation from random
-starts passes at the top and fails at the partition on its synthesised
-netlist from one start, and the top's IR drop is over its limit; both are
-open items of the sign-off runs.
+layout runs. All of them have been run, except where a row says it is not
+covered.
 
 First review
 ------------
@@ -447,6 +445,59 @@ LEF, its rule deck on small test cells and a resistor model of M7 to M9.
      - Left: removing them rebuilds the partition; they document where the
        top's M7 straps cross.
      - None.
+
+Clock port buffer of the top
+----------------------------
+
+A buffer at the top's clock port, ahead of the tree's root and the partition
+branches, was reviewed against the requirements before its first flow run,
+with figures from the kit's Liberty and the M5 wire model. It was built in
+top run 21, which missed sign-off on one hold path and is not adopted (run
+record 24); the flow of record does not have the buffer, and the fixes below
+stand in that run's flow changes (``runs/24_top_run21_flow.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The one BUFx12f beside the pin drives the tree's root and the first
+       buffer of each of the four partition branches, so their inputs see
+       its output slew, estimated at about 100 ps at SS, where they saw the
+       port's.
+     - moderate
+     - No change: the registers' clock slew is set by the leaves, and the
+       root and the branches are balanced on the tree as built.
+     - Top run 21's final reports: 53.0 ps at the buffer's output at SS,
+       where the port net of top run 20 had 182.8 ps behind the
+       constraints' driving cell.
+   * - The timing views give the ``clk`` pin one lumped capacitance and
+       scalar checks, so they hold only for the clock slew at the pin that
+       they were written with; a chip clock with a slower edge moves every
+       arc.
+     - moderate
+     - The integration notes were to give the pin's load (the buffer's
+       input, 2.3 fF at SS to 2.7 fF at FF) and the slew that the views
+       assume.
+     - Not covered: top run 21 was not adopted and its views were not
+       written.
+   * - A later stage that took the port buffer for any other buffer, or
+       found it by a name that a tool had changed, would drive the branches
+       from the port net again.
+     - minor
+     - The tree stage finds the buffer as the one load of the port net and
+       stops unless the port drives that buffer alone.
+     - Top run 21's clock tree stage.
+   * - The plan said the partition branches share no clock path with the
+       top's tree; with the buffer they share it.
+     - minor
+     - The plan was to say so on adoption: the OCV of paths between the two
+       counts from the buffer's output.
+     - Not covered: the specification describes the tree of record, without
+       the buffer.
 
 Found by the testbench work
 ---------------------------

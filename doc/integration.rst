@@ -8,12 +8,12 @@ Sprat-DDE is delivered to the chip as one hard block, ``sprat_dde``, of
 the east edge, all on M4. The block routes up to M7, keeps a third of the M7
 tracks free for the chip, and takes its supply from bumps on M9 pads.
 
-This is release 1.0. The partition is signed off; the top is not, since
-the sign-off command's IR reading stays open (see Open items). The timing,
-clock and power figures below come from partition run 13 and top run 13 (run
-record *Top run 13: a rebuild from an empty build, the incremental hold ECO
-and sign-off*); the pin spans, scan chains and M7 count from the earlier runs
-named beside them, whose floorplan and pins the release keeps.
+Both levels are signed off (``SIGNOFF PASS``): the partition as partition
+run 13 and the top as top run 20, built on the partition's timing views with
+tables, and both rebuilt to the same figures by ``make signoff`` from an
+empty build (run record 24). The timing, clock and power figures below come
+from those runs; the pin spans, scan chains and M7 count from the earlier
+runs named beside them, whose floorplan and pins these runs keep.
 
 Pins
 ----
@@ -113,18 +113,18 @@ Power and IR drop
 ==========================  ==============  ==============  =====================
 figure                      partition       top             run
 ==========================  ==============  ==============  =====================
-power at SS, workload       45.1 mW each    231.3 mW        partition run 13,
-                                            in all          top run 14
+power at SS, workload       45.1 mW each    231.6 mW        partition run 13,
+                                            in all          top run 20
 IR drop limit at virus      0.9%            1.5%            the specification
 power, per rail
-IR drop, VDD (estimate)     0.75%           0.80%           partition run 13,
-                                                            top run 14
-IR drop, VSS (estimate)     0.68%           0.96%           partition run 13,
-                                                            top run 14
-top's grid at the           --              0.35% VDD,      top run 14
+IR drop, VDD (estimate)     0.75%           1.06%           partition run 13,
+                                                            top run 20
+IR drop, VSS (estimate)     0.68%           0.92%           partition run 13,
+                                                            top run 20
+top's grid at the           --              0.35% VDD,      top run 20
 partition landings                          0.37% VSS
-both levels at 1.25 times   1.94% VDD, 2.05% VSS            top run 14,
-virus power, limit 3%                                       ``make ir-map``
+both levels at 1.25 times   --              2.26% VDD,      top run 20,
+virus power, limit 3%                       2.00% VSS       ``make ir-map``
 ==========================  ==============  ==============  =====================
 
 The specification allows 3% per rail at 1.25 times the virus power, which is
@@ -153,11 +153,11 @@ Clocks
 port         func      shift    mean arrival at the top's registers
                                 (SS, TT, FF)
 ===========  ========  =======  ========================================
-``clk``      1.0 GHz   100 MHz  0.53, 0.40, 0.33 ns
-``reg_clk``  100 MHz   100 MHz  65, 48, 38 ps
+``clk``      1.0 GHz   100 MHz  0.54, 0.40, 0.32 ns
+``reg_clk``  100 MHz   100 MHz  65, 48, 39 ps
 ===========  ========  =======  ========================================
 
-The arrivals are from the sign-off run of top run 13. The partitions' registers sit
+The arrivals are from the sign-off run of top run 20. The partitions' registers sit
 0.24 ns (SS) behind their own clock pins, and the top's tree brings them in
 with its own registers. ``clk`` and ``reg_clk`` are asynchronous to each
 other.
@@ -165,8 +165,8 @@ other.
 Every port budget is stated against the mean clock arrival at the block's
 registers, not against the clock pin. The chip must therefore clock the
 registers that talk to the sample input and the output the same insertion
-delay after its own clock root as the block's registers, which is 0.53 ns
-after the ``clk`` pin at SS, 0.40 ns at TT and 0.33 ns at FF. To the chip's
+delay after its own clock root as the block's registers, which is 0.54 ns
+after the ``clk`` pin at SS, 0.40 ns at TT and 0.32 ns at FF. To the chip's
 tree builder the ``clk`` pin is a sink with that insertion delay. The Liberty
 models carry the block's clock latency in their arcs, so the chip's timing
 with those models shows what is left. ``reg_clk`` needs no
@@ -222,8 +222,8 @@ uncertainty is 30 ps and hold 8 ps, with 5% OCV.
      - asynchronous, bounded at 1 ns to the synchronizers
      - asynchronous, bounded at 1 ns to the synchronizers
 
-The block's registers at these ports lie within 23.4 ps of the mean arrival
-(``port_skew`` of top run 14's sign-off run, against 50 ps). The mean is over
+The block's registers at these ports lie within 38.8 ps of the mean arrival
+(``port_skew`` of top run 20's sign-off run, against 50 ps). The mean is over
 the top's own registers, as the specification's Port budgets define it: the
 partitions' registers lie inside their blocks and count in the partitions'
 budgets. Sign-off and the project's flat timing both read it so. Counted with
@@ -367,27 +367,28 @@ Each one can change the views.
 - The top's grid voltage at single partition landings near the die corners
   has not been checked: the sign-off command ties each partition's landings
   to one node (2.2 mV on VDD, 2.3 mV on VSS at the virus power in top run
-  14), and the design review's resistor model puts up to 9.3 mV at the
+  20), and the design review's resistor model puts up to 9.3 mV at the
   farthest landings.
-- The partition's timing views are up to 27.9 ps optimistic at SS at its
-  ports against its flat netlist, since the timing model carries no OCV
-  derate in its setup and hold arcs; the top was signed off on these views,
-  and the flat timing above is the authority at the partition ports. Views
-  with the top's tables agreed within 3.6 ps, but the top rebuilt on them
-  has not yet closed (run record 21).
+- The partition's timing views carry setup and hold checks and
+  clock-to-output tables from its own derated paths, with an early model a
+  corner, and agree with its flat netlist within 3.6 ps at every port group
+  (run record 23); the top is signed off on them (top run 20).
+- Flat timing of the top reads -2.05 ps of hold at FF from
+  ``u_partition_2/pwr_data[14]_reg`` into the collector, which the
+  partition's views hide by about 3.5 ps (run record 23). Time hold at FF
+  on the hand-off's netlists and parasitics of both levels.
 - The top's timing models against its flat netlist (``make view-check``):
-  44.6 ps on the chain inputs in shift mode and 35.8 ps on the chain
-  outputs' earliest clock-to-output, on paths through the partitions, which
-  the top's views are timed through the partition's own views (run record
-  22); 12 to 16 ps at SS and 7 to 8 ps at FF on the other ``clk`` ports,
-  the same at every such port. Two runs of the check traced the last to the
-  check's driving cell, which loads the model's ``clk`` pin with one lumped
-  51.2 fF where the netlist's clock port net shields its load, and to the
-  clock's slew at the root buffer, which the models' scalar checks can't
-  follow; a buffer at the clock port would remove both. The resets agree
-  within 0.02 ps and the ``reg_`` ports within 2.5 ps. Time the chain ports
-  on the netlist and parasitics, not on the models.
-- The own clock-tree check reads 131.4 ps of register skew at SS at the top
-  against its 60 ps, and three SRAMs 33 to 35 ps after the register mean
-  against its 30 ps; the specification's clock slew and port-register skew
-  pass.
+  every ``clk`` port 7 to 11 ps off at SS and 6 to 7 ps at FF, and the
+  chain ports up to 16.1 ps (early clock-to-output of the chain outputs at
+  SS). Two runs of the check traced the ``clk`` offset to the check's
+  driving cell, which loads the model's ``clk`` pin with one lumped 51.2 fF
+  where the netlist's clock port net carries the tree's root and the
+  partition branches behind 183 ps of slew, which the models' scalar checks
+  can't follow; a buffer at the clock port would remove both (top run 21
+  built it and was not adopted, run record 24). The resets agree within
+  0.02 ps and the ``reg_`` ports within 3.9 ps. Time the chain ports on the
+  netlist and parasitics, not on the models.
+- The own clock-tree check reads 135.0 ps of register skew at SS at the top
+  against its 60 ps, and two SRAMs 30.1 and 31.4 ps before the register
+  mean against its 30 ps; the specification's clock slew and port-register
+  skew pass.

@@ -683,7 +683,9 @@ for the SRAMs. On a copy of the routed top with this grid, with each partition
 fed at every landing, the command read 5.8 mV on VDD and 6.2 mV on VSS, the
 worst at a clock buffer between the collect RAMs (run record 12). Built
 into the flow with the partition's pins at its landings, the top read 5.05 mV
-on VDD and 6.05 mV on VSS, 0.80% and 0.96% (top run 14).
+on VDD and 6.05 mV on VSS, 0.80% and 0.96% (top run 14); top run 20, the
+signed-off layout, reads 6.68 mV and 5.81 mV, 1.06% and 0.92%, the worst on
+VDD at the clock tree buffer ``clkbuf_3_4_0_clk``.
 
 The first grid had M8 at 10.8 um a net (2.7 ohm/sq), M9 only on the pads and
 M7 (7.96 ohm/sq) alone across M8. The same formula, fed from a 16 um pad, gives

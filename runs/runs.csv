@@ -37,3 +37,6 @@ run,level,stage,synth_cells,placed_cells,utilization,wns_ps,tns_ps,worst_slack_p
 18,sprat_dde,final,38103,,,0,0,6.9,-1.0,0,30700,,447.552 x 279.720,22_constraints_after_wires.rst
 19,sprat_dde,final,38103,60776,,0,0,9.5,2.0,0,0,8706,447.552 x 279.720,22_constraints_after_wires.rst
 20,sprat_dde,final,38103,60784,,0,0,10.3,1.4,0,0,8707,447.552 x 279.720,23_far_loads.rst
+16,dde_partition,final,20192,23433,0.544,0,0,58.4,5.5,0,0,3094,220.752 x 75.060,24_clean_rebuild_port_buffer.rst
+21,sprat_dde,final,38103,60366,,0,0,17.3,-5.0,0,,,447.552 x 279.720,24_clean_rebuild_port_buffer.rst
+22,sprat_dde,final,38103,60784,,0,0,10.3,1.4,0,0,8707,447.552 x 279.720,24_clean_rebuild_port_buffer.rst
