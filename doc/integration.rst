@@ -286,10 +286,10 @@ Views
 ``make signoff``: the final databases of both levels and the parasitics of
 their sign-off runs. It writes the timing models, abstracts, netlists and
 mode constraints of both levels from their final databases, copies the rest
-and checks that each of the 27 pieces is present and not empty. It runs no
-earlier stage of the flow, so ``make signoff`` must have run first. With the
-final databases in place it took 14 minutes on three cores, most of it in
-the top's seven OpenROAD sessions, and gave 830 MB.
+and checks that each of the 30 pieces is present and not empty. It runs no
+earlier stage of the flow, so ``make signoff`` must have run first. Right
+after ``make signoff``, whose views it keeps, it took 6 minutes and gave 833
+MB (run record 24); with the views to write it takes about 14 minutes.
 
 =================================  ====================================================
 file                               contents

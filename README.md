@@ -97,7 +97,7 @@ target. Figures are from the `make signoff` run at `920f501`
 | flat timing, both modes, SS and FF | `make flat-timing` | | fails: hold -2.05 ps at FF in both modes, `u_partition_2/pwr_data[14]_reg` to `u_collector.g_stage[2].beat_data[14]_reg`, which sign-off on the partition's views reads at +1.4 ps; setup passes |
 | timing views against the netlist, by port group | `make view-check` | pass: 3.6 ps (`smp_data[18]`, setup at SS) | fails: 16.1 ps (early clock-to-output of the chain outputs at SS) and every `clk` port 7 to 11 ps at SS, from the constraints' driving cell on the model's lumped clock pin; resets within 0.02 ps, `reg_` ports within 3.9 ps |
 | pass latency, chirp refill, clock gates | `make own-checks` | 7 cycles, 8,410 cycles, pass | |
-| hand-off views present and matching the sign-off netlists | `make check-handoff` | | @HANDOFF@ |
+| hand-off views present and matching the sign-off netlists | `make check-handoff` | | 30 pieces, both levels; the broken copy fails |
 
 ## Status
 
