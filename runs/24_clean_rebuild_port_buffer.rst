@@ -112,3 +112,15 @@ it, so its effect on the ``clk`` ports' 7 to 11 ps is not measured.
 Next step: the pass after the ECO's routing needs an answer for a path
 without a buffer, a hold buffer at the scan input or an RVT flop of the same
 footprint, and the stage must stop on a hold miss it leaves.
+
+After make signoff
+------------------
+
+- ``make handoff`` on what the run left took 6 minutes (its views kept) and
+  checked 30 pieces at both levels; ``make check-handoff-fails`` saw its
+  broken copy fail.
+- The layout picture ``runs/sprat_dde_routed.png`` was drawn from this run's
+  GDS. The IR maps that ``make ir-map`` wrote to ``runs/ir`` came out
+  byte-identical to those of top run 20.
+- ``.ci/run`` on a fresh clone of ``920f501`` with an empty HOME passed in
+  21.8 minutes.
