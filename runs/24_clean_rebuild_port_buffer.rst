@@ -104,8 +104,10 @@ groups whose clocks arrive 275.9 and 318.0 ps after the edge. The
 threshold-voltage pass found two endpoints under 5 ps and made the one
 buffer it found on them RVT; this path has no buffer or inverter to swap, so
 the pass left it, and the stage does not stop on a hold miss that its last
-pass could not treat. Run 21 was stopped before sign-off and is not
-adopted. The buffer did what it was for at the tree (the SRAMs now lie
+pass could not treat. At the first routing this scan input stood over the
+slew limit (333.7 ps at SS), so the ECO's slew repairs rebuilt the net; in
+the final netlist it is 1.2 fF and the flop's output drives the scan input
+directly. Run 21 was stopped before sign-off and is not adopted. The buffer did what it was for at the tree (the SRAMs now lie
 within the own check's 30 ps); the views and the view check were not run on
 it, so its effect on the ``clk`` ports' 7 to 11 ps is not measured.
 
