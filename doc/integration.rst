@@ -211,7 +211,7 @@ uncertainty is 30 ps and hold 8 ps, with 5% OCV.
      - input 4 ns max, 0 min
    * - ``scan_out``
      - ``clk`` (chain 47: ``reg_clk``)
-     - output 500 ps max, 0 min (chain 47: 4 ns)
+     - hold only, no setup budget
      - output 4 ns max, 0 min
    * - ``scan_en``
      -

@@ -79,7 +79,8 @@ samples for the bad segment and all later channels through 7. While it waits
 for channel 0, whole segments of other channels are discarded and counted in
 ``DISCARDS``, not in ``ERROR``. The filled sub-band block and the next two give
 output blocks with ``m_axis_tuser`` = 1. Each error adds one to the error
-count and sets its flag in ``ERROR``.
+count and sets its flag in ``ERROR``. An error where channel 0 is expected
+fills a whole sub-band block with zeros.
 
 ``s_axis_tready`` is 0 while the core is in reset and until every partition
 is out of reset. The reset reaches the port two to three cycles after
@@ -102,10 +103,10 @@ output block. ``m_axis_tuser`` is constant over an output block.
 ``m_axis_tready`` may be held low for any time. The engine then stops and
 keeps all data, and the stall reaches ``s_axis_tready``.
 
-A core reset cuts the output wherever it is: a beat that was offered is
-withdrawn and the cut block ends without ``tlast``. Candidate search must be
-reset with the engine, or must drop the beats after its last ``tlast`` when it
-sees the engine's reset.
+A core reset cuts the output wherever it is, three to four cycles after
+``rst_n`` falls: a beat that was offered is withdrawn and the cut block ends
+without ``tlast``. Candidate search must be reset with the engine, or must drop
+the beats after its last ``tlast`` when it sees the engine's reset.
 
 Register port
 -------------
@@ -119,13 +120,15 @@ The port is a four-phase level handshake on ``reg_clk``:
 3. The host lowers ``reg_req``. The engine lowers ``reg_ack``, and the host
    may raise ``reg_req`` again once it sees ``reg_ack`` at 0.
 
-``reg_ack`` rises about six ``reg_clk`` cycles after ``reg_req``. It is never
+``reg_ack`` rises five to six ``reg_clk`` cycles after ``reg_req`` and falls
+within four ``reg_clk`` cycles after ``reg_req`` falls. It is never
 1 while the ``reg_clk`` side is in reset, which is held while ``rst_n`` or
 ``reg_rst_n`` is low and reaches ``reg_ack`` within three ``reg_clk`` cycles of
-the pin falling. A transfer cut by either reset is not acknowledged and
-takes effect entirely or not at all. After ``reg_rst_n`` alone the core keeps
-its registers. A request raised in the first ``reg_clk`` cycle after a reset
-ends is served normally.
+the pin falling. A transfer cut by either reset is not acknowledged before the
+reset ends and takes effect entirely or not at all. A request that is still
+high when a reset ends is served after it as a new transfer. After
+``reg_rst_n`` alone the core keeps its registers. A request raised in the
+first ``reg_clk`` cycle after a reset ends is served normally.
 
 Register map
 ------------
@@ -136,17 +139,21 @@ address     name           access  reset     fields
 0x0000      ``ID``         RO      5D0E0100  identification
 0x0004      ``CONTROL``    RW      0         bit 0 ``RUN``
 0x0008      ``STATUS``     RO      0         bit 0 ``RUN``; bit 1 a frame or a refill is
-                                             running; bit 2 input waiting for channel 0; bit
-                                             3 tree busy; bits 7:4 a ``DM_CONST`` write of
-                                             DM block 0 to 3 not yet copied
-0x000C      ``ERROR``      RO/W    0         15:0 error count (saturates at 65,535); bit 16
-                                             wrong ``tuser``; bit 17 early ``tlast``; bit 18
-                                             late ``tlast``; bit 19 static write ignored. Any
-                                             write clears the register.
+                                             running; bit 2 input waiting for channel 0: 1
+                                             while segments other than channel 0 are discarded,
+                                             0 during the flush after a core reset, the drop of
+                                             a wrong segment and a zero fill; bit 3 tree busy;
+                                             bits 7:4 a ``DM_CONST`` write of DM block 0 to 3
+                                             not yet copied
+0x000C      ``ERROR``      RO/W    0         15:0 count of input errors (saturates at 65,535);
+                                             bit 16 wrong ``tuser``; bit 17 early ``tlast``;
+                                             bit 18 late ``tlast``; bit 19 static write
+                                             ignored. Any write clears the register.
 0x0010      ``DET_SHIFT``  RW, S   0         4:0 detector shift
 0x0014      ``DISCARDS``   RO/W    0         15:0 whole segments discarded while waiting for
-                                             channel 0 (saturates at 65,535). Any write
-                                             clears it.
+                                             channel 0 (saturates at 65,535): each run of beats
+                                             up to a ``tlast`` counts once, whatever its
+                                             length. Any write clears it.
 0x0020+4c   ``CHAN_C2``    RW, S   0         31:0 quadratic coefficient of coarse channel ``c``
 0x0040+4c   ``CHAN_C3``    RW, S   0         31:0 cubic coefficient of coarse channel ``c``
 0x0060+4k   ``DM_CONST``   RW      0         31:0 dispersion constant of DM block ``k``; a
@@ -161,8 +168,11 @@ address     name           access  reset     fields
 writes. Bits not listed read as 0.
 
 - ``S`` marks a static register. A write to it while ``RUN`` is 1, or while a
-  frame or a refill is still running (``STATUS`` bit 1), is acknowledged, has
-  no effect and sets ``ERROR`` bit 19.
+  frame or a refill is still running (``STATUS`` bit 1), is acknowledged and
+  has no effect; an ignored static write sets ``ERROR`` bit 19 and does not
+  count. Chirp banks already full when a ``CHAN_C2`` or ``CHAN_C3``
+  write lands keep their chirps, so the next sub-band block can still use the
+  old coefficients in one of its frames.
 - An offset field written above 17 is stored as 17.
 - ``DM_CONST`` reads back the committed constant, ``OFFSET_LO`` and
   ``OFFSET_HI`` the staged offsets.

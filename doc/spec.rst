@@ -364,8 +364,9 @@ Minimum reset lengths:
 Effects:
 
 - ``rst_n`` resets everything. The logic sees the reset two to three cycles
-  after the pin falls (the synchronizer), and the ports may still move a beat
-  in those cycles; such beats are lost. The register file returns to its reset values
+  after the pin falls (the synchronizer), and the collector, the tree and the
+  output stage one cycle after the rest of the logic. The input may still move
+  a beat in those cycles; such beats are lost. The register file returns to its reset values
   (``RUN`` is 0), the collect history reads as zero, and partial work is
   dropped. After reset the input distributor discards input up to and
   including the first ``tlast`` and then waits for a segment of channel 0.
