@@ -43,9 +43,11 @@ model-check:
 	python3 model/gen_vectors.py
 	git diff --exit-code --stat -- tests/cases
 
+# The testbench, its mutants and its coverage at both levels, each in a folder of its own
+# so that a sign-off run's reports stay.
 bench:
-	signoff run signoff/dde_partition.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
-	signoff run signoff/sprat_dde.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
+	signoff run signoff/dde_partition.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/bench/dde_partition
+	signoff run signoff/sprat_dde.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/bench/sprat_dde
 
 # Checks of the RTL that the sign-off command does not make.
 PARTITION_RTL := rtl/dde_partition.sv rtl/dde_sequencer.sv rtl/dde_overlap_buffer.sv rtl/dde_chirp_store.sv \

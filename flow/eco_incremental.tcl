@@ -1,5 +1,124 @@
 source flow/corners.tcl
 
+# MODE SESSIONS
+# Each mode of eco_hold_modes is timed on its own constraints alone. The session below
+# holds the function constraints; every other mode is timed in a child session of its
+# own, on a copy of the database as it then stands, since constraints read over another
+# mode's keep that mode's case analysis (the function constants on the chain inputs).
+# Both kinds of session choose with the procedures here, and a child writes its choice
+# to a file for the session below.
+proc read_wires {spef} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The extracted wires are read before the constraints, since the port delays refer to
+# the register nearest the mean clock arrival, which the constraints pick from the
+# arrivals that the timer has then, as sign-off does from its SPEF; and again after
+# them, so that the port loads count. The tightest hold paths from the inputs are
+# reported, so that the log shows which inputs the mode times.
+proc time_mode {mode spef} {
+  read_wires $spef
+  read_constraints constraints/$::design.$mode.sdc
+  read_wires $spef
+  puts "ECO mode $mode: constraints/$::design.$mode.sdc"
+  report_worst_slack -min
+  report_tns -min
+  report_checks -path_delay min -from [all_inputs] -group_path_count 8 -endpoint_path_count 1 -format summary
+}
+
+# Hold endpoints under eco_hold_margin, each with "buffer", or "keep" where its setup
+# slack could not carry a delay buffer.
+proc hold_endpoints {} {
+  utl::redirectStringBegin
+  report_checks -path_delay min -slack_max $::eco_hold_margin -group_path_count 5000 -endpoint_path_count 1 -format end
+  set listing [utl::redirectStringEnd]
+  set endpoints {}
+  foreach line [split $listing "\n"] {
+    if {[regexp {^(\S+/\S+)\s+\(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack]} {
+      lappend endpoints $pin
+    }
+  }
+  set chosen {}
+  foreach pin [lsort -unique $endpoints] {
+    if {![llength [get_pins -quiet $pin]]} {
+      continue
+    }
+    set setup [get_property [get_pins $pin] slack_max]
+    if {$setup ne "INF" && $setup < $::eco_setup_guard} {
+      lappend chosen $pin keep
+    } else {
+      lappend chosen $pin buffer
+    }
+  }
+  return $chosen
+}
+
+# The number of hold endpoints under eco_vt_hold_margin, and the buffers and inverters in
+# LVT or SLVT on their paths, each of which has an RVT twin of the same footprint and
+# pins.
+proc rvt_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^((?:BUF|INV|HB)[A-Za-z0-9]*_ASAP7_75t_)(L|SL)$} $master -> stem]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${stem}R]
+}
+
+proc vt_candidates {} {
+  set ends [find_timing_paths -path_delay min -slack_max $::eco_vt_hold_margin -group_path_count 1000 -endpoint_path_count 1]
+  set chosen [dict create]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm in {NULL {}}} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[rvt_twin $inst] ne "NULL"} {
+        dict set chosen [$inst getName] 1
+      }
+    }
+  }
+  return [list [llength $ends] [dict keys $chosen]]
+}
+
+proc choose {query} {
+  return [expr {$query eq "hold" ? [hold_endpoints] : [vt_candidates]}]
+}
+
+if {[info exists ::env(FLOW_ECO_MODE)]} {
+  open_checkpoint $::env(FLOW_ECO_MODE_DB)
+  set ::clock_tree_built 1
+  time_mode $::env(FLOW_ECO_MODE) $::env(FLOW_ECO_MODE_SPEF)
+  set handle [open $::env(FLOW_ECO_MODE_RESULT) w]
+  puts $handle [choose $::env(FLOW_ECO_MODE_QUERY)]
+  close $handle
+  exit
+}
+
+# A mode's choice: made here for the function mode, whose constraints this session
+# holds, and by a child session for any other.
+proc mode_choice {mode query spef} {
+  if {"constraints/$::design.$mode.sdc" eq $::sdc_func} {
+    return [choose $query]
+  }
+  set copy $::build/reports/6_eco_hold_mode.odb
+  set result $::build/reports/6_eco_hold_mode.txt
+  file delete $result
+  write_db $copy
+  puts [exec env FLOW_ECO_MODE=$mode FLOW_ECO_MODE_DB=$copy FLOW_ECO_MODE_SPEF=$spef \
+    FLOW_ECO_MODE_QUERY=$query FLOW_ECO_MODE_RESULT=$result \
+    openroad -no_splash -exit flow/eco_incremental.tcl 2>@ stderr]
+  set handle [open $result]
+  set chosen [string trim [read $handle]]
+  close $handle
+  file delete $copy $result
+  return $chosen
+}
+
+
 # THRESHOLD VOLTAGE SWAPS
 # A child session (FLOW_ECO_VT_SWAPS names the list) makes the swaps that the session
 # below chose on the routed database that it wrote (see HOLD BY THRESHOLD VOLTAGE).
@@ -75,24 +194,13 @@ foreach {register partner} $eco_clock_moves {
 
 # PARASITICS
 # The routed wires are extracted once and read back for each corner, since
-# extract_parasitics alone leaves the timer with pin loads only. They are read before
-# the constraints, since the port delays refer to the register nearest the mean clock
-# arrival, which the constraints pick from the arrivals that the timer has then, as
-# sign-off does from its SPEF; and again after them, so that the port loads count.
+# extract_parasitics alone leaves the timer with pin loads only (see time_mode).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-proc read_wires {spef} {
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-}
-write_spef $build/reports/6_eco_hold.spef
-read_wires $build/reports/6_eco_hold.spef
-read_constraints $sdc_func
-read_wires $build/reports/6_eco_hold.spef
+set eco_spef $build/reports/6_eco_hold.spef
+write_spef $eco_spef
+time_mode func $eco_spef
 report_worst_slack -max
-report_worst_slack -min
-report_tns -min
 
 # SLEW AND LOAD
 # The routing stage repaired slew on global-route estimates. The long data wires are
@@ -192,31 +300,18 @@ report_worst_slack -max
 
 # DELAY BUFFERS
 # Each endpoint under the margin gets a delay buffer right at its pin, up to four rounds
-# a mode, unless its setup slack could not carry one. A later mode's constraints are read
-# over the earlier one's, which its clocks and case analysis replace.
+# a mode, unless its setup slack could not carry one. The function constraints are read
+# again, after the repairs above, as a child reads its mode's.
 foreach mode $eco_hold_modes {
-  read_constraints constraints/$design.$mode.sdc
-  read_wires $build/reports/6_eco_hold.spef
-  report_worst_slack -min
-  report_tns -min
+  if {"constraints/$design.$mode.sdc" eq $sdc_func} {
+    time_mode $mode $eco_spef
+  }
   for {set round 1} {$round <= 4} {incr round} {
-    utl::redirectStringBegin
-    report_checks -path_delay min -slack_max $eco_hold_margin -group_path_count 5000 -endpoint_path_count 1 -format end
-    set listing [utl::redirectStringEnd]
-    set endpoints {}
-    foreach line [split $listing "\n"] {
-      if {[regexp {^(\S+/\S+)\s+\(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack]} {
-        lappend endpoints $pin
-      }
-    }
+    set chosen [mode_choice $mode hold $eco_spef]
     set index 0
     set kept 0
-    foreach pin [lsort -unique $endpoints] {
-      if {![llength [get_pins -quiet $pin]]} {
-        continue
-      }
-      set setup [get_property [get_pins $pin] slack_max]
-      if {$setup ne "INF" && $setup < $eco_setup_guard} {
+    foreach {pin action} $chosen {
+      if {$action eq "keep"} {
         incr kept
         continue
       }
@@ -224,7 +319,7 @@ foreach mode $eco_hold_modes {
         -buffer_name eco_late_${mode}_${round}_$index -net_name eco_late_net_${mode}_${round}_$index
       incr index
     }
-    puts "ECO hold $mode round $round: [llength $endpoints] endpoints under the margin, $index buffered, $kept kept for setup"
+    puts "ECO hold $mode round $round: [expr {[llength $chosen] / 2}] endpoints under the margin, $index buffered, $kept kept for setup"
     if {!$index} {
       break
     }
@@ -318,7 +413,8 @@ write_db $build/6_eco_hold.odb
 # delay buffers of the rounds above (top run 14: 9.3 ps at SS; top run 16: 3.0 and 2.0 ps
 # at FF). The new wires are extracted, and each buffer or inverter in LVT or SLVT on a
 # path under eco_vt_hold_margin becomes RVT, of the same footprint and pins, which needs
-# no new routing; up to three rounds a mode. A swap that leaves a function setup path
+# no new routing; up to three rounds a mode, each chosen on that mode's constraints
+# alone (see MODE SESSIONS). A swap that leaves a function setup path
 # through the cell under eco_vt_setup_guard is taken back. extract_parasitics rewrites
 # the routed wires in the database and drops the router's patches (30,700 Min_Area
 # markers on M2 in top run 18), so the routed database was written above, the swaps are
@@ -327,49 +423,31 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set routed_spef $build/reports/6_eco_hold_routed.spef
 write_spef $routed_spef
 
-proc rvt_twin {inst} {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^((?:BUF|INV|HB)[A-Za-z0-9]*_ASAP7_75t_)(L|SL)$} $master -> stem]} {
-    return NULL
-  }
-  return [[ord::get_db] findMaster ${stem}R]
-}
-
+time_mode func $routed_spef
 set vt_swapped [dict create]
 foreach mode $eco_hold_modes {
-  read_wires $routed_spef
-  read_constraints constraints/$design.$mode.sdc
-  read_wires $routed_spef
   for {set round 1} {$round <= 3} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max $eco_vt_hold_margin -group_path_count 1000 -endpoint_path_count 1]
+    lassign [mode_choice $mode vt $routed_spef] ends names
     set swaps 0
-    foreach end $ends {
-      foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm in {NULL {}}} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set twin [rvt_twin $inst]
-        if {$twin eq "NULL" || [dict exists $vt_swapped [$inst getName]]} {
-          continue
-        }
-        dict set vt_swapped [$inst getName] [[$inst getMaster] getName]
-        $inst swapMaster $twin
-        incr swaps
+    foreach name $names {
+      set inst [$block findInst $name]
+      set twin [rvt_twin $inst]
+      if {$twin eq "NULL" || [dict exists $vt_swapped $name]} {
+        continue
       }
+      dict set vt_swapped $name [[$inst getMaster] getName]
+      $inst swapMaster $twin
+      incr swaps
     }
-    puts "ECO Vt $mode round $round: [llength $ends] endpoints under $eco_vt_hold_margin ps, $swaps cells made RVT"
+    puts "ECO Vt $mode round $round: $ends endpoints under $eco_vt_hold_margin ps, $swaps cells made RVT"
     if {!$swaps} {
       break
     }
   }
-  report_worst_slack -min
 }
 
-read_wires $routed_spef
-read_constraints $sdc_func
-read_wires $routed_spef
+# A swap that leaves a function setup path through the cell under the guard is taken
+# back.
 set restored 0
 dict for {name master} $vt_swapped {
   set worst INF

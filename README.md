@@ -197,7 +197,7 @@ and pytest. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 ## Use
 
 The test command is `make ci` (what `.ci/run` calls): model self-checks and
-vectors, `signoff run --only lock,design,bench,mutants` on both levels, the
+vectors, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
 own RTL checks, the flow through placement of the partition and its abstract,
 synthesis of the top, `signoff run --early` on every level and the floorplan
 check with its run on a spoiled database. `make signoff` builds both levels to
