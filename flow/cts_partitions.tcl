@@ -15,10 +15,27 @@ foreach lib [string map [list @ SS] $block_libs] {
 if {$latency eq ""} {
   error "no max_clock_tree_path in $block_libs"
 }
-set port_net [[$block findBTerm clk] getNet]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [$port_box xMin]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+
+# CLOCK PORT BUFFER
+# The clock port drives one buffer beside its pin, ahead of the tree's root and the
+# partition branches, so that the pin carries one buffer input and no wire, as the
+# timing views' lumped pin capacitance says (top run 14: every clk port 12 to 16 ps off
+# in the view check at SS).
+set units [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+insert_buffer -buffer_cell $clock_port_buffer -net [get_nets [[[$block findBTerm clk] getNet] getName]] \
+  -location [list [expr {double($port_x) / $units + $clock_port_buffer_inset}] [expr {double($port_y) / $units}]] \
+  -buffer_name clock_port_buffer -net_name clock_port_net
+set port_iterms [[[$block findBTerm clk] getNet] getITerms]
+if {[llength $port_iterms] != 1} {
+  error "the clock port drives [llength $port_iterms] pins, expected its buffer alone"
+}
+set port_buffer [[lindex $port_iterms 0] getInst]
+set port_net [[$port_buffer findITerm Y] getNet]
+$port_net setSigType CLOCK
 set step [expr {round($partition_branch_step * 1000)}]
 set master [[ord::get_db] findMaster $partition_branch_buffer]
 

@@ -56,11 +56,13 @@ proc hold_endpoints {} {
 }
 
 # The number of hold endpoints under eco_vt_hold_margin, and the buffers and inverters in
-# LVT or SLVT on their paths, each of which has an RVT twin of the same footprint and
-# pins.
+# LVT or SLVT on their paths, and the scan flops that launch them, each of which has an
+# RVT twin of the same footprint and pins. A path with no cell between its registers
+# (top run 21: -4.99 ps at FF from a QN straight to an SI) gets its launching flop in
+# RVT, whose clock-to-output is the longer; a capturing flop is left as it is.
 proc rvt_twin {inst} {
   set master [[$inst getMaster] getName]
-  if {![regexp {^((?:BUF|INV|HB)[A-Za-z0-9]*_ASAP7_75t_)(L|SL)$} $master -> stem]} {
+  if {![regexp {^((?:BUF|INV|HB|SDFH)[A-Za-z0-9]*_ASAP7_75t_)(L|SL)$} $master -> stem]} {
     return NULL
   }
   return [[ord::get_db] findMaster ${stem}R]
@@ -76,6 +78,9 @@ proc vt_candidates {} {
         continue
       }
       set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]] && ![$iterm isOutputSignal]} {
+        continue
+      }
       if {[rvt_twin $inst] ne "NULL"} {
         dict set chosen [$inst getName] 1
       }

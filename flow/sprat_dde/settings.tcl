@@ -108,6 +108,9 @@ set partition_branch_buffer BUFx12f_ASAP7_75t_L
 set partition_branch_step 60
 set partition_delay_buffer BUFx4_ASAP7_75t_L
 set partition_balance_step 10
+# The clock port's own buffer, this far (um) inside the pin (flow/cts_partitions.tcl).
+set clock_port_buffer BUFx12f_ASAP7_75t_L
+set clock_port_buffer_inset 2
 set clock_rc_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -167,8 +170,11 @@ set eco_setup_guard 25
 # 0.99 ps at FF, with no LVT or SLVT cell on its path (top run 18).
 set eco_hold_margin 15
 # After the ECO's routing: hold paths under this margin (ps) get RVT buffers, and a swap
-# that leaves function setup under the guard (ps) is taken back.
-set eco_vt_hold_margin 2
+# that leaves function setup under the guard (ps) is taken back. The top is timed on the
+# partition's views, which the view check holds to 5 ps of its netlist: with a margin of
+# 2 ps, top run 20 kept +1.4 ps on the views and -2.05 ps in flat timing, from a
+# partition's pwr_data register.
+set eco_vt_hold_margin 5
 set eco_vt_setup_guard 5
 # Three output-select registers sit at the near end of a 60 um leaf that also clocks the
 # shifter, and arrive 74 ps after the mean at SS. They join the leaf of their neighbours.
