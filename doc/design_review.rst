@@ -451,10 +451,10 @@ Clock port buffer of the top
 
 A buffer at the top's clock port, ahead of the tree's root and the partition
 branches, was reviewed against the requirements before its first flow run,
-with figures from the kit's Liberty and the M5 wire model. It was built in
-top run 21, which missed sign-off on one hold path and is not adopted (run
-record 24); the flow of record does not have the buffer, and the fixes below
-stand in that run's flow changes (``runs/24_top_run21_flow.patch``).
+with figures from the kit's Liberty and the M5 wire model. It was first built
+in top run 21, which missed hold by 4.99 ps at FF on a scan link with no cell
+between its registers (run record 24), and is in the flow from top run 24,
+whose ECO takes such a link's launching flop to RVT (run record 25).
 
 .. list-table::
    :header-rows: 1
@@ -479,25 +479,23 @@ stand in that run's flow changes (``runs/24_top_run21_flow.patch``).
        they were written with; a chip clock with a slower edge moves every
        arc.
      - moderate
-     - The integration notes were to give the pin's load (the buffer's
-       input, 2.3 fF at SS to 2.7 fF at FF) and the slew that the views
-       assume.
-     - Not covered: top run 21 was not adopted and its views were not
-       written.
+     - The integration notes give the pin's load in each model and the
+       slew that the models assume.
+     - Top run 24's models: 2.44, 2.62 and 2.90 fF at SS, TT and FF, timed
+       at 19.2 ps (SS) and 9.8 ps (FF).
    * - A later stage that took the port buffer for any other buffer, or
        found it by a name that a tool had changed, would drive the branches
        from the port net again.
      - minor
      - The tree stage finds the buffer as the one load of the port net and
        stops unless the port drives that buffer alone.
-     - Top run 21's clock tree stage.
+     - The clock tree stage of top runs 21 and 24.
    * - The plan said the partition branches share no clock path with the
        top's tree; with the buffer they share it.
      - minor
-     - The plan was to say so on adoption: the OCV of paths between the two
-       counts from the buffer's output.
-     - Not covered: the specification describes the tree of record, without
-       the buffer.
+     - The specification says so: the OCV of paths between the two counts
+       from the buffer's output.
+     - The specification, Clock tree; top run 24's sign-off.
 
 Found by the testbench work
 ---------------------------

@@ -9,10 +9,9 @@ the east edge, all on M4. The block routes up to M7, keeps a third of the M7
 tracks free for the chip, and takes its supply from bumps on M9 pads.
 
 Both levels are signed off (``SIGNOFF PASS``): the partition as partition
-run 13 and the top as top run 20, built on the partition's timing views with
-tables, and both rebuilt to the same figures by ``make signoff`` from an
-empty build (run record 24). The timing, clock and power figures below come
-from those runs; the pin spans, scan chains and M7 count from the earlier
+run 13, rebuilt to the same figures as partition run 17, and the top as top
+run 24, built on the partition's timing views with tables (run record 25).
+The timing, clock and power figures below come from those runs; the pin spans, scan chains and M7 count from the earlier
 runs named beside them, whose floorplan and pins these runs keep.
 
 Pins
@@ -114,16 +113,16 @@ Power and IR drop
 figure                      partition       top             run
 ==========================  ==============  ==============  =====================
 power at SS, workload       45.1 mW each    231.6 mW        partition run 13,
-                                            in all          top run 20
+                                            in all          top run 24
 IR drop limit at virus      0.9%            1.5%            the specification
 power, per rail
-IR drop, VDD (estimate)     0.75%           1.06%           partition run 13,
-                                                            top run 20
+IR drop, VDD (estimate)     0.75%           1.03%           partition run 13,
+                                                            top run 24
 IR drop, VSS (estimate)     0.68%           0.92%           partition run 13,
-                                                            top run 20
-top's grid at the           --              0.35% VDD,      top run 20
+                                                            top run 24
+top's grid at the           --              0.35% VDD,      top run 24
 partition landings                          0.37% VSS
-both levels at 1.25 times   --              2.26% VDD,      top run 20,
+both levels at 1.25 times   --              2.22% VDD,      top run 24,
 virus power, limit 3%                       2.00% VSS       ``make ir-map``
 ==========================  ==============  ==============  =====================
 
@@ -153,11 +152,11 @@ Clocks
 port         func      shift    mean arrival at the top's registers
                                 (SS, TT, FF)
 ===========  ========  =======  ========================================
-``clk``      1.0 GHz   100 MHz  0.54, 0.40, 0.32 ns
+``clk``      1.0 GHz   100 MHz  0.49, 0.37, 0.30 ns
 ``reg_clk``  100 MHz   100 MHz  65, 48, 39 ps
 ===========  ========  =======  ========================================
 
-The arrivals are from the sign-off run of top run 20. The partitions' registers sit
+The arrivals are from the sign-off run of top run 24. The partitions' registers sit
 0.24 ns (SS) behind their own clock pins, and the top's tree brings them in
 with its own registers. ``clk`` and ``reg_clk`` are asynchronous to each
 other.
@@ -165,8 +164,8 @@ other.
 Every port budget is stated against the mean clock arrival at the block's
 registers, not against the clock pin. The chip must therefore clock the
 registers that talk to the sample input and the output the same insertion
-delay after its own clock root as the block's registers, which is 0.54 ns
-after the ``clk`` pin at SS, 0.40 ns at TT and 0.32 ns at FF. To the chip's
+delay after its own clock root as the block's registers, which is 0.49 ns
+after the ``clk`` pin at SS, 0.37 ns at TT and 0.30 ns at FF. To the chip's
 tree builder the ``clk`` pin is a sink with that insertion delay. The Liberty
 models carry the block's clock latency in their arcs, so the chip's timing
 with those models shows what is left. ``reg_clk`` needs no
@@ -222,14 +221,15 @@ uncertainty is 30 ps and hold 8 ps, with 5% OCV.
      - asynchronous, bounded at 1 ns to the synchronizers
      - asynchronous, bounded at 1 ns to the synchronizers
 
-The block's registers at these ports lie within 38.8 ps of the mean arrival
-(``port_skew`` of top run 20's sign-off run, against 50 ps). The mean is over
+The block's registers at these ports lie within 30.6 ps of the mean arrival
+in function mode and 38.3 ps in shift mode (``port_skew`` of top run 24's
+sign-off run, against 50 ps and 500 ps). The mean is over
 the top's own registers, as the specification's Port budgets define it: the
 partitions' registers lie inside their blocks and count in the partitions'
 budgets. Sign-off and the project's flat timing both read it so. Counted with
 the partitions' registers, the reference register would arrive 9.3 ps
 earlier at FF, and hold at ``scan_in[43]`` in shift mode would read -8.4 ps
-instead of +0.9 ps; the chip should launch ``scan_in`` no earlier than the
+instead of +0.9 ps (top run 20); the chip should launch ``scan_in`` no earlier than the
 reference above.
 
 Resets
@@ -339,6 +339,11 @@ Notes on the views:
   driving cell, without its delay. The scan inputs and the scan enable are
   timed against every clock, so that the chip can time shift mode through
   the models.
+- The ``clk`` pin carries the input of the clock port's buffer alone: 2.44,
+  2.62 and 2.90 fF in the SS, TT and FF models, timed at the slew that the
+  constraints' driving cell gives into it, 19.2 ps at SS and 9.8 ps at FF
+  (top run 24). A chip clock with a slower edge at the pin delays every
+  arc by the buffer's added delay.
 - The resets' paths are under ``set_max_delay -ignore_clock_latency`` from
   the port, which the mode constraints keep. Their setup values are the
   checks' own margins plus the paths' delays, so the same bound read on the
@@ -367,28 +372,20 @@ Each one can change the views.
 - The top's grid voltage at single partition landings near the die corners
   has not been checked: the sign-off command ties each partition's landings
   to one node (2.2 mV on VDD, 2.3 mV on VSS at the virus power in top run
-  20), and the design review's resistor model puts up to 9.3 mV at the
+  24), and the design review's resistor model puts up to 9.3 mV at the
   farthest landings.
 - The partition's timing views carry setup and hold checks and
   clock-to-output tables from its own derated paths, with an early model a
   corner, and agree with its flat netlist within 3.6 ps at every port group
-  (run record 23); the top is signed off on them (top run 20).
-- Flat timing of the top reads -2.05 ps of hold at FF from
-  ``u_partition_2/pwr_data[14]_reg`` into the collector, which the
-  partition's views hide by about 3.5 ps (run record 23). Time hold at FF
-  on the hand-off's netlists and parasitics of both levels.
-- The top's timing models against its flat netlist (``make view-check``):
-  every ``clk`` port 7 to 11 ps off at SS and 6 to 7 ps at FF, and the
-  chain ports up to 16.1 ps (early clock-to-output of the chain outputs at
-  SS). Two runs of the check traced the ``clk`` offset to the check's
-  driving cell, which loads the model's ``clk`` pin with one lumped 51.2 fF
-  where the netlist's clock port net carries the tree's root and the
-  partition branches behind 183 ps of slew, which the models' scalar checks
-  can't follow; a buffer at the clock port would remove both (top run 21
-  built it and was not adopted, run record 24). The resets agree within
-  0.02 ps and the ``reg_`` ports within 3.9 ps. Time the chain ports on the
-  netlist and parasitics, not on the models.
-- The own clock-tree check reads 135.0 ps of register skew at SS at the top
-  against its 60 ps, and two SRAMs 30.1 and 31.4 ps before the register
-  mean against its 30 ps; the specification's clock slew and port-register
-  skew pass.
+  (run record 23); the top is signed off on them (top run 24), and flat
+  timing of both levels passes in both modes at SS and FF (hold +3.26 ps
+  at FF, run record 25).
+- The top's timing models against its flat netlist (``make view-check``)
+  agree within 5 ps at every port group but two at SS: the ``s_axis_``
+  inputs' setup in function mode (6.18 ps, ``s_axis_tdata[3]``) and the
+  chain outputs' early clock-to-output (5.31 ps, ``scan_out[31]``); at FF
+  every group is within 2.6 ps and the resets within 0.02 ps (top run 24).
+  Time those two groups on the netlist and parasitics, not on the models.
+- The own clock-tree check reads 133.2 ps of register skew at SS at the top
+  against its 60 ps (top run 24); the SRAMs lie within its 30 ps, and the
+  specification's clock slew and port-register skew pass.

@@ -557,7 +557,9 @@ Clock tree
 ----------
 
 ``clk`` enters on the west edge at 0.45 of the spine's height and ``reg_clk``
-beside it. Both trees are built by the tree builder from LVT buffers (BUFx4,
+beside it. ``clk`` drives one BUFx12f 2 um inside its pin, which drives the
+root of the top's tree and the partition branches, so that the pin carries
+one buffer input and no wire. Both trees are built by the tree builder from LVT buffers (BUFx4,
 BUFx8 and a BUFx12f root), with clusters of at most 20 registers within
 40 um, timed with M5 wire (19 ohm/um). Every level is checked at SS, where the
 tree is built, and at FF in the stage's reports.
@@ -590,8 +592,9 @@ tree is built, and at FF in the stage's reports.
   buffer count of the longest, the shorter ones running past their pin and
   back, so they match at every corner. The top's tree and the partitions are
   then aligned at SS by BUFx4 at the root of the top's tree or ahead of the
-  partition pins, whichever side is early. The branches share no clock path
-  with the top's tree, so paths between the two pay the full OCV derate.
+  partition pins, whichever side is early. The branches share only the port
+  buffer with the top's tree, so paths between the two pay the OCV derate
+  from the buffer's output.
 
 The figures of each build are in the clock tree run records.
 
@@ -684,8 +687,8 @@ for the SRAMs. On a copy of the routed top with this grid, with each partition
 fed at every landing, the command read 5.8 mV on VDD and 6.2 mV on VSS, the
 worst at a clock buffer between the collect RAMs (run record 12). Built
 into the flow with the partition's pins at its landings, the top read 5.05 mV
-on VDD and 6.05 mV on VSS, 0.80% and 0.96% (top run 14); top run 20, the
-signed-off layout, reads 6.68 mV and 5.81 mV, 1.06% and 0.92%, the worst on
+on VDD and 6.05 mV on VSS, 0.80% and 0.96% (top run 14); top run 24, the
+signed-off layout, reads 6.47 mV and 5.81 mV, 1.03% and 0.92%, the worst on
 VDD at the clock tree buffer ``clkbuf_3_4_0_clk``.
 
 The first grid had M8 at 10.8 um a net (2.7 ohm/sq), M9 only on the pads and

@@ -40,3 +40,6 @@ run,level,stage,synth_cells,placed_cells,utilization,wns_ps,tns_ps,worst_slack_p
 16,dde_partition,final,20192,23433,0.544,0,0,58.4,5.5,0,0,3094,220.752 x 75.060,24_clean_rebuild_port_buffer.rst
 21,sprat_dde,final,38103,60366,,0,0,17.3,-5.0,0,,,447.552 x 279.720,24_clean_rebuild_port_buffer.rst
 22,sprat_dde,final,38103,60784,,0,0,10.3,1.4,0,0,8707,447.552 x 279.720,24_clean_rebuild_port_buffer.rst
+17,dde_partition,final,20192,23433,0.544,0,0,58.4,5.5,0,0,3094,220.752 x 75.060,25_mode_sessions_port_buffer.rst
+23,sprat_dde,final,38103,60801,,0,0,13.8,3.3,0,0,8708,447.552 x 279.720,25_mode_sessions_port_buffer.rst
+24,sprat_dde,final,38103,60385,,0,0,22.1,3.3,0,0,8683,447.552 x 279.720,25_mode_sessions_port_buffer.rst

@@ -13,16 +13,16 @@ dde_partition,synth_cells,20192
 dde_partition,timed_endpoints,11134
 dde_partition,wire_length_um,133167
 sprat_dde,bench_frame_cycles,11027
-sprat_dde,cell_area_um2,8706.88
+sprat_dde,cell_area_um2,8683.34
 sprat_dde,core_area_um2,125189
 sprat_dde,die_area_um2,125189
 sprat_dde,excepted_endpoints,388
 sprat_dde,exceptions,10
-sprat_dde,hold_slack_ns,0.00138
+sprat_dde,hold_slack_ns,0.003265
 sprat_dde,max_delays_ns,1
 sprat_dde,period_ns,1
-sprat_dde,power_mw,231.553
-sprat_dde,setup_slack_ns,0.010342
+sprat_dde,power_mw,231.561
+sprat_dde,setup_slack_ns,0.022089
 sprat_dde,synth_cells,38103
 sprat_dde,timed_endpoints,49432
-sprat_dde,wire_length_um,621096
+sprat_dde,wire_length_um,621550
