@@ -159,6 +159,14 @@ Found on the way
   after two Vt swaps, after ``write_db`` and after a child session. The
   cause is not found; the Vt pass's setup guard is judged in that session.
   No swap was taken back in either run, and setup passes at sign-off.
+- Top run 24's view check, read port by port (``ports.tsv``): 63 of the 69
+  ``s_axis_`` inputs' setup values lie at -1.5 ps in function mode at SS,
+  and six at +4.6 to +6.2 ps. The model gives ``s_axis_tdata[3]`` -137.77
+  ps in both modes, where the netlist gives -143.95 ps in function mode and
+  -136.25 ps in shift mode: the model is written with the scan enable free,
+  so that shift can be timed through it, and on those six ports its setup
+  is that of shift mode. The cause within the netlist's paths was not
+  traced further.
 - The partition's hold ECO had the same fault on a path that the top once
   used (modes named one after another in one session). It now reads the
   shift constraints alone, with the same steps in the same order; partition
@@ -167,6 +175,15 @@ Found on the way
   ``lock,design,bench,mutants,coverage`` at both levels into
   ``build/bench``. At the partition it took 3.6 minutes at ``-j 6``, coverage
   50 s of it; at the top coverage took 84 s.
+
+After the runs
+--------------
+
+- ``make handoff`` on top run 24 and partition run 17 took 4 minutes (the
+  views kept) and checked 30 pieces at both levels; ``make
+  check-handoff-fails`` saw its broken copy fail.
+- ``.ci/run`` on a fresh clone of ``11bd236`` with an empty HOME passed in
+  15.0 minutes (12 steps), coverage included at both levels.
 
 Not run
 -------

@@ -205,7 +205,7 @@ takes hours and runs outside CI. It ran in one invocation from an empty
 build at `920f501` in 4.7 hours (`runs/24_clean_rebuild_port_buffer.rst`);
 its steps ran again from an empty build at `4e4d2c7` and, for the top, at
 `ae27e56` (run record 25), from which the figures in the tables come. CI
-(`.ci/run` with an empty HOME on a fresh clone) took 22 minutes.
+(`.ci/run` with an empty HOME on a fresh clone) took 15 minutes at `11bd236`.
 The top is signed off after the partition's sign-off run has finished, since
 the top's power check takes each partition's power from that run's folder.
 Single stages: `make place|cts|route|final
