@@ -126,9 +126,10 @@ within four ``reg_clk`` cycles after ``reg_req`` falls. It is never
 ``reg_rst_n`` is low and reaches ``reg_ack`` within three ``reg_clk`` cycles of
 the pin falling. A transfer cut by either reset is not acknowledged before the
 reset ends and takes effect entirely or not at all. A request that is still
-high when a reset ends is served after it as a new transfer. After
-``reg_rst_n`` alone the core keeps its registers. A request raised in the
-first ``reg_clk`` cycle after a reset ends is served normally.
+high when a reset ends, or raised before the second rising edge of ``reg_clk``
+after it, is served as a new transfer, and ``reg_ack`` then rises up to eight
+``reg_clk`` cycles after the reset ends. After ``reg_rst_n`` alone the core
+keeps its registers.
 
 Register map
 ------------
